@@ -15,11 +15,26 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_SDC := constraints/mdu_flow.sdc constraints/mdu_timing.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: test ci-flow early synth floorplan pdn place flow test-flow check-floorplan check-floorplan-bad \
-        check-stage check-stage-bad picture model clean FORCE
+.DEFAULT_GOAL := all
+.PHONY: all test ci-flow early synth floorplan pdn place flow test-flow check-floorplan check-floorplan-bad \
+        check-stage check-stage-bad picture model macro-power clean FORCE
+
+# Power copy of the macro Liberty
+FLOW_HOME ?= /opt/orfs/flow
+KIT_MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+MACRO_POWER_LIB := build/macro/fakeregfile_64x64_power.lib
+
+macro-power: $(MACRO_POWER_LIB)
+
+$(MACRO_POWER_LIB): scripts/macro_power_lib.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_lib.py --kit-lib $(KIT_MACRO_LIB) --output $@
+
+# Every result: the layout to GDS, the views, the pictures and the whole sign-off
+all: signoff picture
 
 # Function sign-off on the RTL
-test:
+test: $(MACRO_POWER_LIB)
 	signoff run signoff/mdu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 
 # The flow through placement, then its own checks and sign-off's early run
@@ -27,7 +42,7 @@ test:
 ci-flow: $(BUILD)/5_dpl.odb
 	$(MAKE) -j3 test-flow early
 
-early: $(BUILD)/5_dpl.odb
+early: $(BUILD)/5_dpl.odb $(MACRO_POWER_LIB)
 	signoff run signoff/mdu.toml --early $(BUILD)/5_dpl.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 synth: $(BUILD)/1_synth.v

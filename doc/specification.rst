@@ -210,12 +210,13 @@ use our own model with the Liberty's pins. The macro has only a typical
 Liberty view, so its arcs take a 10% derate at every corner.
 
 For power and IR drop we use a build-time copy of the macro Liberty whose
-clock-pin energy is 0.59 pJ an edge and whose leakage is 0.1 mW. Two clocks
+clock-pin energy is 0.59 pJ an edge, whose other pins draw no internal
+energy and whose leakage is 0.1 mW (``make macro-power``). Two clocks
 with two edges each at 800 MHz then give 4 x 0.59 pJ x 0.8 GHz + 0.1 mW,
 which is 2.0 mW for an active macro and 0.1 mW for an idle one, the figures
-of the specification's power model. The kit's own figure (1.345 pJ an edge,
-about 4.4 mW active) is reported beside it. IR figures that rest on this model
-are estimates.
+of the specification's power model. The kit's own figure (1.345 pJ an edge)
+would give about 4.4 mW for an active macro. IR figures that rest on this
+model are estimates.
 
 The macro inputs need 50 ps of hold at every corner, which costs about five
 delay buffers on each of the 568 inputs of a copy (about 200 um2), and their

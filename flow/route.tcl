@@ -30,47 +30,66 @@ set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.
 # goes no further on a congested design.
 global_route -congestion_iterations 50 -congestion_report_file $reports/8_grt_congestion.rpt -verbose
 
-# Repair on global-route parasitics
-# repair_design runs before the clock cells are made dont_touch, because it
-# stops with RSZ-3006 when it cannot buffer a net ahead of a clock gate's enable.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design
-
-# Setup repair is held to 100 steps, and clock cells are dont_touch, as after the clock tree.
+# Repair on global-route parasitics, in two rounds
+# Each round repairs, legalises the new cells and reroutes the nets that
+# moved. The reroute costs setup and hold (runs/route_second.rst), so a
+# second round repairs on the rerouted nets. What remains is left to the
+# ECO stage on the extracted parasitics of the routed database.
 set block [ord::get_db_block]
-set clock_cells {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      $inst setDoNotTouch 1
+
+proc clock_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
     }
   }
+  return $cells
 }
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 100 -max_utilization 75
-repair_timing -hold -hold_margin 6 -max_utilization 75
-report_worst_slack -max
-report_worst_slack -min
 
-# Legalisation
-# Clock cells are FIRM while the repair buffers are legalised, so the tree
-# keeps the latencies that the repair was timed with.
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus FIRM
+proc print_slack {label} {
+  puts [format "%s: setup %.1f ps, hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-detailed_placement
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt
-global_connect
 
-estimate_parasitics -global_routing
+proc repair_round {round block reports} {
+  estimate_parasitics -global_routing
+  print_slack "round $round, before repair"
+  global_route -start_incremental
+  # repair_design runs before the clock cells are made dont_touch, because it
+  # stops with RSZ-3006 when it cannot buffer a net ahead of a clock gate's enable.
+  repair_design
+  # Setup repair is held to 100 steps, and clock cells are dont_touch, as after the clock tree.
+  set clock_cells [clock_cells $block]
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 100 -max_utilization 75
+  repair_timing -hold -hold_margin 6 -max_utilization 75
+  print_slack "round $round, after repair"
+  # Clock cells are FIRM while the repair buffers are legalised, so the tree
+  # keeps the latencies that the repair was timed with.
+  foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus FIRM
+  }
+  detailed_placement
+  foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_round$round.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  print_slack "round $round, rerouted"
+}
+
+repair_round 1 $block $reports
+repair_round 2 $block $reports
+
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/8_grt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_grt_hold.rpt
@@ -81,16 +100,18 @@ foreach command {report_wns report_tns {report_worst_slack -max} {report_worst_s
 }
 write_db $::build_dir/8_grt.odb
 
-# Detailed routing takes most of the run, so it starts only once setup is
-# within the placement target of -60 ps and hold is met.
-set setup_limit -60
+# Detailed routing takes most of the run, so it starts only once timing is
+# nearly met: setup within 40 ps and hold within 10 ps on global-route
+# parasitics. The ECO stage repairs the rest on extracted parasitics.
+set setup_limit -40
+set hold_limit -10
 if {[info exists ::env(ROUTE_SETUP_LIMIT)]} {
   set setup_limit $::env(ROUTE_SETUP_LIMIT)
 }
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack < $setup_limit || $hold_slack < 0} {
+if {$setup_slack < $setup_limit || $hold_slack < $hold_limit} {
   error [format "timing at global route (setup %.1f ps, hold %.1f ps) is too far off for detailed routing" \
     $setup_slack $hold_slack]
 }

@@ -1,4 +1,4 @@
-include = "signoff/mdu.limits.toml"
+include = ["signoff/mdu.limits.toml", "signoff/mdu.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -6,10 +6,13 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/10_final.odb"
 gds = "build/flow/10_final.gds"
 
-# store data buffer macro; the kit's Verilog has other ports than its Liberty
+# Store data buffer macro
+# The kit's Verilog has other ports than its Liberty, so the model is our own.
+# The Liberty is the kit's with the specification's SRAM power, built by make macro-power.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
+lib = "build/macro/fakeregfile_64x64_power.lib"
 
 [[mode]]
 name = "func"
