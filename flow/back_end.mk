@@ -6,7 +6,7 @@ CLOCK_CORNERS := slow typical fast
 VIEW_CORNERS := slow typical fast
 
 .PHONY: scan cts route eco final views scan-shift scan-shift-broken clock-report clock-report-final \
-        cell-report cell-report-bad four-state four-state-broken check-bumps update-bumps \
+        cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks
 
 scan: $(BUILD)/6_scan.odb
@@ -77,6 +77,28 @@ clock-report: $(CLOCK_ODB)
 	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) -log $(LOGS)/clock_$$corner.log scripts/clock_report.tcl || exit 1; \
 	done
 
+# Four-state run after reset on the RTL and the final netlist, and on copies with one reset removed
+four-state-rtl:
+	python3 scripts/four_state.py
+	python3 scripts/four_state.py --broken
+
+four-state: $(SCAN_NETLIST)
+	python3 scripts/four_state.py --netlist $(SCAN_NETLIST)
+
+four-state-broken: $(SCAN_NETLIST)
+	python3 scripts/four_state.py --netlist $(SCAN_NETLIST) --broken
+
+# Pictures of the routed layout and of the drop on each rail
+routed-picture: runs/routed.png
+
+runs/routed.png: $(BUILD)/10_final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --output $@
+
+ir-maps:
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map.py --csv build/signoff/mdu/ir/$$net.voltage.csv --output runs/ir_$$net.png || exit 1; \
+	done
+
 # Insertion delay, skew and clock slew of the final tree on its extracted parasitics
 clock-report-final: $(BUILD)/10_final.odb $(BUILD)/10_final.spef
 	$(MAKE) clock-report CLOCK_ODB=$(BUILD)/10_final.odb CLOCK_SPEF=$(BUILD)/10_final.spef
@@ -115,9 +137,10 @@ update-bumps: $(BUMPS_TOML)
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) -k signoff-run own-checks
+	$(MAKE) -k signoff-run ir-maps own-checks
 
 signoff-run: $(BUILD)/10_final.odb $(BUILD)/10_final.gds views $(MACRO_POWER_LIB) check-bumps
 	signoff run signoff/mdu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mdu
 
-own-checks: scan-shift scan-shift-broken four-state four-state-broken cell-report cell-report-bad clock-report-final
+own-checks: scan-shift scan-shift-broken four-state-rtl four-state four-state-broken cell-report cell-report-bad \
+            clock-report-final routed-picture
