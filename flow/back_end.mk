@@ -5,12 +5,13 @@ CLOCK_ODB ?= $(BUILD)/7_cts.odb
 CLOCK_CORNERS := slow typical fast
 VIEW_CORNERS := slow typical fast
 
-.PHONY: scan cts route eco final views scan-shift scan-shift-broken clock-report clock-report-final \
+.PHONY: scan cts grt route eco final views scan-shift scan-shift-broken clock-report clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks
 
 scan: $(BUILD)/6_scan.odb
 cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/10_final.odb
@@ -32,13 +33,21 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.inputs
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/7_cts.log flow/cts.tcl
 
-# Global and detailed route, which also leaves 8_grt.odb behind
-$(BUILD)/9_route.inputs: $(BUILD)/7_cts.odb flow/config.tcl flow/route.tcl $(FLOW_SDC) FORCE
+# Global route with two repair rounds
+$(BUILD)/8_grt.inputs: $(BUILD)/7_cts.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/8_grt.odb: $(BUILD)/8_grt.inputs
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/8_grt.log flow/global_route.tcl
+
+# Detailed route
+$(BUILD)/9_route.inputs: $(BUILD)/8_grt.odb flow/config.tcl flow/detail_route.tcl FORCE
 	$(stamp)
 
 $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/9_route.log flow/route.tcl
+	$(OPENROAD) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
 # Timing ECO on the extracted routed database
 $(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC) FORCE

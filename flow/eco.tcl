@@ -114,8 +114,6 @@ global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.
 global_connect
 
 detailed_route \
-  -bottom_routing_layer $::min_routing_layer \
-  -top_routing_layer $::max_routing_layer \
   -output_drc $reports/9_eco_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

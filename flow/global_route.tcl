@@ -115,22 +115,3 @@ if {$setup_slack < $setup_limit || $hold_slack < $hold_limit} {
   error [format "timing at global route (setup %.1f ps, hold %.1f ps) is too far off for detailed routing" \
     $setup_slack $hold_slack]
 }
-
-# Detailed route
-# ASAP7 has no antenna rules, so there is no antenna repair.
-detailed_route \
-  -bottom_routing_layer $::min_routing_layer \
-  -top_routing_layer $::max_routing_layer \
-  -output_drc $reports/9_route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
-write_db $::build_dir/9_route.odb
-
-set markers 0
-if {[file exists $reports/9_route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [read [open $reports/9_route_drc.rpt]]]
-}
-puts "detailed route: $markers violations"
-if {$markers > 0} {
-  error "detailed route left $markers violations, see $reports/9_route_drc.rpt"
-}
