@@ -14,6 +14,18 @@ name = "fakeregfile_64x64"
 model = ["model/fakeregfile_64x64.sv"]
 lib = "build/macro/fakeregfile_64x64_power.lib"
 
+# Register slave inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+         "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a 32-bit access to the word at ahb_haddr[11:2] whatever ahb_hsize says, htrans[1] alone tells an active transfer, and no register has a writable bit above bit 5 (interface specification, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register slave never answers with an error, so ahb_hresp is always OKAY (interface specification, Registers)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mdu_func.sdc"]
