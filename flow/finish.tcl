@@ -17,8 +17,15 @@ set final $::build_dir/10_final
 
 # Fill
 # Only plain fillers go in after routing. The decap cells carry M1
-# obstructions that can break spacing to the routed pin access.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# obstructions that can break spacing to the routed pin access. Each gap is
+# filled with the threshold voltage of its neighbours, so every flavour in
+# use needs its own fillers.
+set fillers {}
+foreach vt $::repair_vts {
+  set suffix [dict get $::vt_suffix $vt]
+  lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

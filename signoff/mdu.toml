@@ -68,3 +68,14 @@ reason = "request and acknowledge of the four-phase handshakes between the regis
 scheme = "qualified"
 from = ["u_regs.u_fabric.cfg_data", "u_regs.u_core.snap_counts", "u_regs.u_core.snap_status"]
 reason = "held handshake data, taken only once the synchronised request has arrived"
+
+# Outline at RTL freeze: 54% starting utilisation at TABLE_DEPTH 24
+[[goal]]
+figure = "die_width_um"
+min = 139.21
+max = 139.22
+
+[[goal]]
+figure = "die_height_um"
+min = 167.39
+max = 167.41

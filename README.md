@@ -90,6 +90,17 @@ Open:
 - CI took 26.6 minutes on a clean clone at commit 8b5bc74, over the 20 aimed
   at; placement alone is about 13 of them.
 
+## RTL freeze
+
+The RTL is frozen at commit 447d46d, the last commit that changed `rtl/`,
+the macro model or `design.json`. At freeze `TABLE_DEPTH` is 24 and
+synthesis gives 65,091 cells flat (13,006 flops, 8,970 um2) and eight
+macros. The starting utilisation of 54% then gives a die of
+139.212 x 167.400 um (core 134.892 x 162.000 um), and that outline is held
+as goals in `signoff/mdu.toml`. A later RTL change needs its reason from a
+report, a review or a failing test. CI runs coverage with the rest of
+`make test`.
+
 ## Verification plan
 
 The testbench (`tb/mdu_tb.sv`, top `mdu_tb`) is written from the interface
