@@ -23,7 +23,12 @@ set_dont_use $::dont_use_cells
 
 # Signals and clocks stay on M2 to M7, since M8 and M9 carry the power grid only.
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
-set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.25
+
+# M2 and M3 also carry the pin access, so global routes are kept lower
+# there and pushed up to M4 to M7.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$::max_routing_layer 0.15
 
 # Global route
 # The router stops with an error while any overflow remains, so the stage
