@@ -5,7 +5,7 @@ CLOCK_ODB ?= $(BUILD)/7_cts.odb
 CLOCK_CORNERS := slow typical fast
 VIEW_CORNERS := slow typical fast
 
-.PHONY: scan cts grt route eco final views scan-shift scan-shift-broken clock-report clock-report-final \
+.PHONY: scan cts grt route eco final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks
 
@@ -108,6 +108,16 @@ ir-maps:
 	  python3 scripts/ir_map.py --csv build/signoff/mdu/ir/$$net.voltage.csv --output runs/ir_$$net.png || exit 1; \
 	done
 
+# The clock report on a tree spoiled in memory, which must fail
+clock-report-bad: $(CLOCK_ODB)
+	@mkdir -p $(LOGS)
+	if CLOCK_SPOIL=1 CLOCK_CORNER=typical CLOCK_ODB=$(CLOCK_ODB) \
+	    $(OPENROAD) -log $(LOGS)/clock_bad.log scripts/clock_report.tcl; then \
+	  echo "clock report passed a spoiled tree"; exit 1; \
+	else \
+	  echo "clock report failed the spoiled tree, as it must"; \
+	fi
+
 # Insertion delay, skew and clock slew of the final tree on its extracted parasitics
 clock-report-final: $(BUILD)/10_final.odb $(BUILD)/10_final.spef
 	$(MAKE) clock-report CLOCK_ODB=$(BUILD)/10_final.odb CLOCK_SPEF=$(BUILD)/10_final.spef
@@ -152,4 +162,4 @@ signoff-run: $(BUILD)/10_final.odb $(BUILD)/10_final.gds views $(MACRO_POWER_LIB
 	signoff run signoff/mdu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mdu
 
 own-checks: scan-shift scan-shift-broken four-state-rtl four-state four-state-broken cell-report cell-report-bad \
-            clock-report-final routed-picture
+            clock-report-final clock-report-bad routed-picture

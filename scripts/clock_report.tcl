@@ -26,6 +26,22 @@ foreach lib $::lib_files($corner) {
   read_liberty $lib
 }
 read_db $clock_odb
+
+# Spoiled copy
+# With CLOCK_SPOIL set, every clock buffer is swapped to BUFx2 in memory, so
+# the typical corner must fail on clock-pin slew.
+if {[info exists ::env(CLOCK_SPOIL)]} {
+  set weakest [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+        && [string match BUF* [[$inst getMaster] getName]] && [$inst swapMaster $weakest]} {
+      incr swapped
+    }
+  }
+  puts "clock report: $swapped clock buffers swapped to BUFx2 in memory"
+}
 set ::clock_tree_built 1
 read_sdc $::sdc_file
 source $::rc_tcl

@@ -19,40 +19,43 @@ The placed layout at commit aa13d67 (`make picture`): cell density in
 
 ## Targets and results
 
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, a 10% derate on
-the macro, 40 ps of setup uncertainty and ideal clocks, from the placed
-database of run `place_pipelined` (RTL of commit 447d46d, flow of commit
-aa13d67). Bench, coverage and mutant figures come from `signoff run --only
-bench,coverage,mutants` on commit 34da4c5, whose RTL and bench are unchanged
-since.
+Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+one, with 5% OCV, a 10% derate on the macro and 40 ps of setup uncertainty.
+The layout figures come from run `route_third` (a fresh clone of commit
+c04d69b built by `make signoff`), at the end of global route with propagated
+clocks and global-route parasitics; placement figures are from the same
+run's placed database where stated. Bench, coverage and mutant figures come
+from `make test` on commit c04d69b (the RTL and bench are those of 34da4c5).
+Sign-off checks marked "early" were run on global-route databases
+(`runs/signoff_layout_early.rst`).
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV | WNS -7.1 ps, TNS -0.033 ns at placement |
-| Hold, slow corner | no negative slack | +5.7 ps at placement; fast corner not yet analysed |
+| Core clock, setup | 1.25 ns at SS with OCV | +1.2 ps at global route; not yet on extracted parasitics |
+| Hold | no negative slack | +4.6 ps at the fast corner at global route |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 50.04% (`+test=power_virus`) |
-| Cells | about 50,000 (estimate) | 65,091 synthesised (flat, TABLE_DEPTH 24), 70,092 placed cells with repair buffers, plus 4,093 taps and 8 macros |
+| Cells | about 50,000 (estimate) | 65,091 synthesised (flat, TABLE_DEPTH 24), 81,572 at global route with scan, clock tree, hold and repair buffers, plus taps and 8 macros |
 | TABLE_DEPTH | 24 to 48, nearest 50,000 cells | 24 |
 | Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
-| Starting utilisation | 54% | 54.0%, 57.2% after placement |
-| SLVT share | at most 25% of cells | 1.0% (769 cells) |
-| Region density after placement | spread, no hot region | forward column 62.8%, compare array 55.6%, fill corridor 52.6%, drain column 57.8% |
+| Starting utilisation | 54% | 54.0%, 62.0% at global route (`make cell-report`) |
+| SLVT share | at most 25% of cells | 4.6% at global route (3,747 of 81,572 cells) |
+| Region density after placement | spread, no hot region | forward column 62.8%, compare array 55.6%, fill corridor 52.6%, drain column 57.8% (run `place_pipelined`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 16 of 20 |
-| Memory BIST | passes on the final netlist | passes on RTL, clean and with one faulty macro; no netlist run yet |
+| Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation on the synthesised and a global-route netlist (early); no final netlist yet |
 | Static IR drop | at most 2.4% of 0.7 V at virus power | not analysed yet |
-| Routing | signals on M1 to M7 | global route only, zero overflow on M2 to M7; no detailed route |
+| Routing | signals on M1 to M7 | global route with zero overflow on M2 to M7; detailed route not finished |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; `signoff run --early` passes sdc, constrained and exceptions |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model,
-the Murphi models, the constraints and the flow through placement are in
-place at full size, and `signoff run --only lock,design,bench,coverage,mutants`
-and `signoff run --early` on the placed database pass.
+The design is not signed off, and no whole `signoff run` has been made,
+because detailed routing has not finished. The RTL is frozen, and the flow
+runs from a clean checkout through synthesis, scan, the clock tree and
+global route with timing met on global-route parasitics.
 
 Closed:
 - The full RTL at TABLE_DEPTH 24, with every unit of the plan, the macro
@@ -64,31 +67,51 @@ Closed:
   that needed correcting (the consumer's buffer and the slot-reuse argument).
 - The constraints by mode, the flow through placement with its own stage and
   floorplan checks, each shown failing on a spoiled copy, and CI.
+- Sixteen scan chains stitched by location, with our own shift simulation
+  through every chain (`runs/scan_first.rst`), and a clock tree that meets
+  our own clock report at all three corners (`runs/cts_second.rst`).
+- Global route in two repair rounds, ending at +1.2 ps setup and +4.6 ps
+  hold with no overflow (`runs/route_third.rst`).
+- The sign-off checks that need no routing pass on global-route databases:
+  structure, crossings, equiv, rtl, size, gatesim (MBIST runs included),
+  placement, macros and grid, and DRC on 48 windows of the placed GDS
+  (`runs/signoff_layout_early.rst`).
+- Our own checks for the rest, each shown failing on a spoiled input: scan
+  shift, the Icarus four-state run after reset (RTL in CI, gate netlists in
+  `make signoff`) and the cell report (SLVT share, utilisation, densest bin).
+  The clock report gives insertion delay and skew at each corner (at
+  typical on the tree of `route_third`: 317.7 ps mean, 80.5 ps from the
+  earliest to the latest flop, 54.1 ps clock-pin slew, placement
+  parasitics), and fails on a tree whose buffers are swapped to BUFx2 in
+  memory (`make clock-report-bad`).
+- The power copy of the macro Liberty with the specification's SRAM power,
+  and the bump sources of the 50 um checkerboard for sign-off's IR check.
 - Every finding of both design reviews has its test or run in
   `doc/design_review.rst`.
 
 Open:
+- Detailed routing. The first attempt took 81 minutes for its first pass
+  and left 39,936 markers, mostly on M2 and M3, and was stopped. The global
+  route now keeps more of M2 and M3 for pin access, and detailed routing of
+  that route had not finished when these figures were taken. The ECO,
+  finishing, GDS, views, power and IR stages are written and their
+  finishing and view scripts were tried on a global-route database, but none
+  has run on a routed one.
+- Therefore the whole sign-off run, the power and IR figures and pictures,
+  the routed layout picture, MBIST on the final netlist and the pending list
+  of its misses are all still to come.
 - The cell count is 30% over the 50,000-cell estimate at the smallest table
   depth allowed. The overrun lies outside the table (`runs/synth_first.rst`).
 - The power-virus run reaches about 0.63 inserts, drains and forwards a cycle
   and 1.7 parks a cycle, not one of each every cycle, because every partial
   hit costs three lookups in its kernel.
 - Six mutants survive, each with its reason in `runs/mutants.rst`.
-- The back end is under way but not through. Sixteen scan chains are
-  stitched by location and our own shift simulation passes through all of
-  them (`runs/scan_first.rst`). The clock tree now meets our own clock
-  report at all three corners: the farthest port register sits 36.0 ps from
-  the mean at the slow corner (bound 62.5 ps) and clock-pin slew at typical
-  is 54.1 ps (limit 60), with placement parasitics (`runs/cts_second.rst`).
-  Global route reaches zero overflow, but timing after it ends at -31.3 ps
-  setup and -1.6 ps hold, so detailed routing has not started
-  (`runs/route_second.rst`). The last edit of `flow/cts.tcl` (a procedure
-  moved inline) has not been run as a full stage. The finishing and view
-  scripts (`flow/finish.tcl`, `flow/views.tcl`) are written and have never
-  run. There is no GDS, power or IR analysis yet, so no whole sign-off run
-  has been made.
-- CI took 26.6 minutes on a clean clone at commit 8b5bc74, over the 20 aimed
-  at; placement alone is about 13 of them.
+- About 7,800 hold buffers are added at the clock tree, mostly on scan
+  inputs, and the densest 10 um bin at global route is 85.6%, at the west
+  edge.
+- CI took 30.2 minutes on a clean clone at commit c04d69b while a detailed
+  route shared the machine (26.6 minutes alone at 8b5bc74), over the 20
+  aimed at.
 
 ## RTL freeze
 
@@ -125,7 +148,7 @@ arrives exactly once. Its twelve runs:
 ## Using the repository
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, GNU make and
+`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13 (version 12 cannot compile the kit's cell models), GNU make and
 Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, which the flow reads where it lies. The Murphi
 models need Debian's `rumur` package.
@@ -136,9 +159,12 @@ models need Debian's `rumur` package.
 | `make synth` | synthesis to `build/flow/1_synth.v`, with a cell count by unit |
 | `make place` | floorplan, scan flop swap, taps, power grid and placement |
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
+| `make route` | scan, clock tree, global route with repair and detailed route |
+| `make signoff` | the flow to GDS and the views, the whole `signoff run`, the IR maps and our own checks |
+| `make four-state-rtl` | the Icarus four-state run on the RTL and on a copy with one reset removed |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 
-`.ci/run` runs `make test` and `make ci-flow` from a clean checkout.
+`.ci/run` runs `make test`, `make four-state-rtl` and `make ci-flow` from a clean checkout.
 
 ## Documents
 
