@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row per run that reached a checkpoint. Timing is at the slow corner with
-ideal clocks, 5% OCV, 10% on the macro and 40 ps of setup uncertainty, read
-from the stage's own report. Overflow is the placer's final weighted
+One row per run that reached a checkpoint. Timing is setup and TNS at the
+slow corner and hold at the fast one, with 5% OCV, 10% on the macro and
+40 ps of setup uncertainty, read from the stage's own report. Clocks are
+ideal up to placement and propagated from the clock tree on. Overflow is the placer's final weighted
 congestion estimate (GPL-1005) up to the clock tree, and the global router's
 total overflow after it. The runs
 after place_first are on the pipelined netlist at TABLE_DEPTH 24 and are
@@ -125,6 +126,22 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - not run
      - 11,764 (13,637 with macros)
+   * - `route_third <route_third.rst>`_, two repair rounds
+     - detailed route, stopped after its first pass
+     - +0.0
+     - 0.0
+     - -0.2
+     - 0
+     - 39,936 router markers after the first pass
+     - 11,781 (13,654 with macros)
+   * - `route_third <route_third.rst>`_, M2 and M3 kept for pin access
+     - 8_grt, detailed route not finished
+     - +1.2
+     - 0.0
+     - +4.6
+     - 0
+     - not finished
+     - 11,796 (13,669 with macros)
 
 Region densities from ``check_floorplan.tcl`` on the placed design (bound
 70%):

@@ -119,6 +119,22 @@ M2 and M3 fell by about a quarter and moved to M4 to M7, with no overflow::
 Figures are setup / hold at the slow and fast corners on global-route
 parasitics.
 
+Where the cells are dense
+-------------------------
+
+.. image:: route_third_density.png
+   :width: 300
+
+The picture shows the cell density of the global-route database in 2.16 um
+bins (``scripts/layout_picture.py`` on a DEF written from ``8_grt.odb``).
+Full rows (yellow) run along the west edge, where the west port registers
+sit, along the pin edge of each forward macro, where the macro inputs get
+their hold buffers, and in a band down the middle of the die. The top of
+the compare array is sparse. Our cell report (``make cell-report``) gives
+62.0% utilisation and 85.6% for the densest 10 um bin, at the west edge
+(2, 133 um). These strips are the likely places for the router's markers,
+but the stopped route wrote no marker report, so this was not confirmed.
+
 Not checked
 -----------
 
