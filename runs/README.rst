@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row per run that reached a checkpoint. Timing is setup and TNS at the
-slow corner and hold at the fast one, with 5% OCV, 10% on the macro and
-40 ps of setup uncertainty, read from the stage's own report. Clocks are
-ideal up to placement and propagated from the clock tree on. Overflow is the placer's final weighted
+One row per run that reached a checkpoint. Timing has 5% OCV, 10% on the
+macro and 40 ps of setup uncertainty, read from the stage's own report.
+Up to placement it is at the slow corner with ideal clocks. From the clock
+tree on, clocks are propagated, setup is at the slow corner and hold is the
+worst of the slow and fast corners. Overflow is the placer's final weighted
 congestion estimate (GPL-1005) up to the clock tree, and the global router's
 total overflow after it. The runs
 after place_first are on the pipelined netlist at TABLE_DEPTH 24 and are
