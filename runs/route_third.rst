@@ -119,6 +119,23 @@ M2 and M3 fell by about a quarter and moved to M4 to M7, with no overflow::
 Figures are setup / hold at the slow and fast corners on global-route
 parasitics.
 
+Detailed routing of this route took 74 minutes for its first pass (9 h
+27 min of CPU, 25.3 GB at peak) and left 32,408 markers, a fifth fewer than
+before::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0      0    569      0   1088      0
+    EOL                  0      0   1199      0    231      0    453      0     87
+    Metal Spacing       72      0    514      0   1185      0   1167      0    738
+    Recheck              6      0   3994      0   2755      0   1218      0    413
+    Short                0      1   1622     58    738     44   1114    123   1052
+    eolKeepOut           0      0   7974      0    847      0   2097      0    508
+
+End-of-line keep-out on M2 fell from 10,965 to 7,974 and spacing on M3
+halved, but M4 and M5 took more markers than before. The adjustment alone
+therefore does not make detailed routing short, and the route was still in
+its later passes when these figures were taken.
+
 Where the cells are dense
 -------------------------
 

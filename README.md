@@ -92,8 +92,11 @@ Closed:
 Open:
 - Detailed routing. The first attempt took 81 minutes for its first pass
   and left 39,936 markers, mostly on M2 and M3, and was stopped. The global
-  route now keeps more of M2 and M3 for pin access, and detailed routing of
-  that route had not finished when these figures were taken. The ECO,
+  route now keeps more of M2 and M3 for pin access, and the first pass of
+  its detailed route took 74 minutes and left 32,408 markers. That route had
+  not finished when these figures were taken. Full rows along the west
+  edge, the forward macros' pin edges and a band down the middle of the die
+  are the likely cause (`runs/route_third.rst`). The ECO,
   finishing, GDS, views, power and IR stages are written and their
   finishing and view scripts were tried on a global-route database, but none
   has run on a routed one.
@@ -109,7 +112,7 @@ Open:
 - About 7,800 hold buffers are added at the clock tree, mostly on scan
   inputs, and the densest 10 um bin at global route is 85.6%, at the west
   edge.
-- CI took 30.2 minutes on a clean clone at commit c04d69b while a detailed
+- CI took 29.3 minutes on a clean clone at commit c384686 while a detailed
   route shared the machine (26.6 minutes alone at 8b5bc74), over the 20
   aimed at.
 
