@@ -21,11 +21,12 @@ The placed layout at commit aa13d67 (`make picture`): cell density in
 
 Timing is setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 one, with 5% OCV, a 10% derate on the macro and 40 ps of setup uncertainty.
-The layout figures come from run `route_third` (a fresh clone of commit
-c04d69b built by `make signoff`), at the end of global route with propagated
+The layout figures come from run `route_third` (`make signoff` in a fresh
+clone with an empty build folder, brought to commit c04d69b), at the end of global route with propagated
 clocks and global-route parasitics; placement figures are from the same
 run's placed database where stated. Bench, coverage and mutant figures come
-from `make test` on commit c04d69b (the RTL and bench are those of 34da4c5).
+from `make test` in the CI check of commit c384686 (the RTL and bench are
+those of 34da4c5).
 Sign-off checks marked "early" were run on global-route databases
 (`runs/signoff_layout_early.rst`).
 
@@ -43,7 +44,7 @@ Sign-off checks marked "early" were run on global-route databases
 | Region density after placement | spread, no hot region | forward column 62.8%, compare array 55.6%, fill corridor 52.6%, drain column 57.8% (run `place_pipelined`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches |
+| Coverage | 90% of lines and branches | 100% of lines (903), 99.4% of branches (360 of 362) |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 16 of 20 |
 | Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation on the synthesised and a global-route netlist (early); no final netlist yet |
 | Static IR drop | at most 2.4% of 0.7 V at virus power | not analysed yet |
