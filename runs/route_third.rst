@@ -152,6 +152,14 @@ the compare array is sparse. Our cell report (``make cell-report``) gives
 (2, 133 um). These strips are the likely places for the router's markers,
 but the stopped route wrote no marker report, so this was not confirmed.
 
+A count of the instances whose origin lies in the 10 um strip along the
+west edge, made by a short query on ``8_grt.odb`` and not kept as a script,
+found 2,151 hold buffers there, a quarter of the design's 8,641, beside
+1,281 flops, 954 other buffers and 2,665 logic cells. The west inputs may
+change at the mean clock arrival (a minimum outside delay of 0), so each
+input path needs its own delay ahead of its port register, and the repair
+puts those buffers next to the register.
+
 Not checked
 -----------
 
