@@ -72,7 +72,10 @@ proc repair_round {round block reports} {
   foreach inst $clock_cells {
     $inst setDoNotTouch 1
   }
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 100 -max_utilization 75
+  # The last-gasp pass stopped the stage with an assertion in the journal of
+  # the incremental global route (odb::dbDatabase::commitEco, first round),
+  # so it is skipped here.
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 100 -max_utilization 75 -skip_last_gasp
   repair_timing -hold -hold_margin 6 -max_utilization 75
   print_slack "round $round, after repair"
   # Clock cells are FIRM while the repair buffers are legalised, so the tree
