@@ -14,16 +14,18 @@ set reports $::report_dir
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
 
 # Detailed route
-# ASAP7 has no antenna rules, so there is no antenna repair. The router's
-# first iteration routes every net and takes about an hour on 12 threads
-# here, and the second and third would route every net again. A second
-# call on the routed database, which should have skipped those two, spent
-# as long on each of them, so the route stops after the first iteration
-# (the router counts its end iteration in). The markers left are reported
-# by sign-off's routing and DRC checks.
+# ASAP7 has no antenna rules, so there is no antenna repair. The router runs
+# its own schedule: iterations 0 to 2 rip up and route every net, and the
+# later ones work on the regions around markers, with rising marker costs.
+# It stops early once no marker is left. The end iteration (counted in) is
+# 40 of the schedule's 64: by then a route either has converged or its
+# count has stopped falling, and each further iteration only adds time.
+# A report of the markers is written every fifth iteration, and the
+# router's log gives each iteration's count and time.
 detailed_route \
   -output_drc $reports/9_route_drc.rpt \
-  -droute_end_iter 0 \
+  -droute_end_iter 40 \
+  -drc_report_iter_step 5 \
   -verbose 1
 write_db $::build_dir/9_route.odb
 
