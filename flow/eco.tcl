@@ -180,8 +180,10 @@ repair_design -max_utilization 75
 foreach inst $clock_cells {
   $inst setDoNotTouch 1
 }
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -max_utilization 75
-repair_timing -hold -hold_margin 3 -max_utilization 75
+# Sign-off timed route_fifth's setup 5.1 ps worse than this stage did
+# on its own extraction (-4.6 against +0.5 ps), so both repairs keep 5 ps in hand.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization 75
 print_slack "after repair"
 
 # Legalise the new and resized cells only
@@ -246,11 +248,40 @@ global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.
 global_connect
 
 # Detailed route of the touched nets
-# The router also works on any marker left by the main route.
-detailed_route \
-  -output_drc $reports/9_eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
+# The router also works on any marker left by the main route. On a routed
+# block it can stop with DRT-1231 (a pin with no access point) on a net that
+# the repair did not touch, whose old wires block the pin. The wires of each
+# net so named are destroyed too, and the route runs again, at most three
+# times. The router writes the pin's name to the log, not to the error.
+set eco_log $::build_dir/logs/9_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt == 3 || ![file exists $eco_log]} {
+    error "eco: detailed route failed: $message"
+  }
+  set text [read [open $eco_log]]
+  set blocked 0
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
+    set iterm NULL
+    if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
+      set iterm [$inst findITerm $term_name]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is not a connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      puts "eco: wires of [[$iterm getNet] getName] destroyed for $pin"
+      incr blocked
+    }
+  }
+  if {$blocked == 0} {
+    error "eco: detailed route failed with DRT-1231 and no named pin had wires left: $message"
+  }
+}
 set markers 0
 if {[file exists $reports/9_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read [open $reports/9_eco_drc.rpt]]]
