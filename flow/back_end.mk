@@ -11,7 +11,7 @@ MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdu_$(mode).sdc)
 .PHONY: scan cts grt route eco final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks update-views \
-        check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents
+        check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents input-hold-report
 
 scan: $(BUILD)/6_scan.odb
 cts: $(BUILD)/7_cts.odb
@@ -168,6 +168,12 @@ clock-report-final: $(BUILD)/10_final.odb $(BUILD)/10_final.spef
 	$(MAKE) clock-report CLOCK_ODB=$(BUILD)/10_final.odb CLOCK_SPEF=$(BUILD)/10_final.spef
 
 # Cell mix, utilisation and density, and once on a copy spoiled in memory that must fail
+# Hold buffers on input paths and the clock arrival of the registers that
+# capture inputs, on the global-route database (a report, not a check)
+input-hold-report: $(BUILD)/8_grt.odb
+	@mkdir -p $(LOGS)
+	INPUT_HOLD_DB=$< $(OPENROAD) -log $(LOGS)/input_hold_report.log scripts/input_hold_report.tcl
+
 cell-report: $(BUILD)/10_final.odb
 	@mkdir -p $(LOGS)
 	CELL_ODB=$< $(OPENROAD) -log $(LOGS)/cell_report.log scripts/cell_report.tcl
