@@ -54,8 +54,13 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
+# Parasitics of the routed database
+$(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/9_extract.log flow/extract.tcl
+
 # Timing ECO on the extracted routed database
-$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC) FORCE
+$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/config.tcl flow/eco.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs

@@ -28,12 +28,11 @@ proc print_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Parasitics of the routed wires
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# Parasitics of the routed wires, from the extraction stage
+# extract_parasitics drops the router's patches from the database in memory,
+# so this session never extracts before it writes its database. The kit has
+# one set of extraction rules, so both corners read the same SPEF.
 set rcx_rules $::platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::build_dir/9_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::build_dir/9_route.spef
 }
@@ -43,16 +42,22 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $r
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_route_drv.rpt
 
-# Threshold voltage swap on a route with markers
+# Threshold voltage swap
 # The router works on every marker on the die, on the nets that the repair
 # touched or not, so rerouting on a route that still has its markers takes
 # as long as the route itself (an incremental route of 658 nets was a fifth
 # done after 35 minutes). Such a route gets a swap in place, with no new
 # cell and no reroute, and hold, slew and port buffers are left to sign-off.
+# On a clean route the buffered path below has not yet rerouted clean: in
+# run route_sixth its incremental route reported 1,258,287 violations at 30%
+# of its first iteration and was stopped. That session had extracted before
+# routing, which drops the router's patches, the likely cause; it no longer
+# does. Until the buffered path has routed clean, eco_mode is swap.
+set eco_mode swap
 set block [ord::get_db_block]
 set markers [lindex [read [open $reports/9_route_markers.txt]] 1]
-if {$markers > 0} {
-  puts "eco: the route has $markers markers, so the repair only swaps threshold voltages"
+if {$markers > 0 || $eco_mode eq "swap"} {
+  puts "eco: the route has $markers markers and the mode is $eco_mode, so the repair only swaps threshold voltages"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -288,7 +293,12 @@ if {[file exists $reports/9_eco_drc.rpt]} {
 }
 puts "eco: detailed route left $markers violations"
 
+# The database is written before the new extraction, which drops the
+# router's patches.
+write_db $::build_dir/9_eco.odb
+
 # Timing on the new extraction
+define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $::build_dir/9_eco.spef
 foreach corner {slow fast} {
@@ -298,4 +308,3 @@ print_slack "after reroute"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_drv.rpt
-write_db $::build_dir/9_eco.odb
