@@ -60,12 +60,17 @@ $(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
 	$(OPENROAD) -log $(LOGS)/9_extract.log flow/extract.tcl
 
 # Timing ECO on the extracted routed database
-$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/config.tcl flow/eco.tcl $(FLOW_SDC) FORCE
+# A swap-only ECO writes its swaps, and flow/eco_apply.tcl applies them to the
+# routed database in a session of its own.
+$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/config.tcl flow/eco.tcl flow/eco_apply.tcl \
+    $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 	@mkdir -p $(LOGS)
+	rm -f $(BUILD)/9_eco_swaps.txt
 	$(OPENROAD) -log $(LOGS)/9_eco.log flow/eco.tcl
+	if [ -f $(BUILD)/9_eco_swaps.txt ]; then $(OPENROAD) -log $(LOGS)/9_eco_apply.log flow/eco_apply.tcl; fi
 
 # Fill, netlist, DEF, GDS, SDC, SPEF and the abstract
 $(BUILD)/10_final.inputs: $(BUILD)/9_eco.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE

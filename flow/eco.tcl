@@ -111,7 +111,19 @@ if {$markers > 0 || $eco_mode eq "swap"} {
   puts "eco: $swapped cells swapped to another threshold voltage"
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_setup.rpt
   report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_hold.rpt
-  write_db $::build_dir/9_eco.odb
+
+  # The swaps are applied to the routed database in a session of its own
+  # (flow/eco_apply.tcl). In this one, the resizer's swap took the wires of
+  # every net on a swapped cell (253 open nets from 88 swaps in run
+  # route_sixth), so its database is not written.
+  set swaps [open $::build_dir/9_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
+      puts $swaps [list [$inst getName] $master]
+    }
+  }
+  close $swaps
   exit
 }
 
