@@ -207,7 +207,10 @@ M8 and M9 carry no signals.
 
 The grid described here and the table below are those of ``route_fourth``. Run ``route_fifth`` changed the
 M8 and M9 grid to 2 um straps every 3.125 um (see the specification), and this section and its
-currents have not yet been refreshed from it; ``make bump-currents`` prints them from the latest run.
+currents have not yet been refreshed from it. On run ``route_sixth``, ``make bump-currents`` summed
+16 mA over the VDD sources against about 48 mA that the rail carries at the run's power, and stopped
+on VSS, whose source currents came out with both signs, so its figures are not used here until the
+sign of the IR tables' branch currents is understood.
 
 The currents below come from sign-off's static IR run of ``route_fourth``
 (commit 5fd1985) on the power-virus workload at SS and 800 MHz, 29.1 mW in

@@ -159,6 +159,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 32,277 router markers; 24 DRC rules on 48 windows
      - 11,487 (13,360 with macros) at global route
+   * - `route_sixth <route_sixth.rst>`_, router's own schedule, swaps applied by odb, whole sign-off
+     - 10_final, GDS and views
+     - -14.1 (sign-off, SS)
+     - -0.129 (sign-off, SS)
+     - -6.0 (sign-off, FF)
+     - 0
+     - 0 router markers; sign-off drc passes; IR 1.11% and 1.21%
+     - 11,390 on the final database
    * - `route_fifth <route_fifth.rst>`_, top-layer grid, leaves of 12, whole sign-off
      - 10_final, GDS and views
      - -4.6 (sign-off, SS)

@@ -173,7 +173,10 @@ missed in route_fourth:
 
 Still missed, each in ``signoff/pending``:
 
-* Routing: 28,998 markers; 1,266 shorts and 277 open nets in ``lvs``;
+* Routing: 28,998 markers; 1,266 shorts and 277 open nets in ``lvs``
+  (correction from run route_sixth: the open nets came from the ECO's 95
+  threshold voltage swaps, which took the wires of the swapped cells' nets,
+  not from the unfinished route);
   spacing and bends on M2 to M7 in ``drc``; 277 nets without full
   parasitics.
 * Hold: -24.8 ps at FF on 15 endpoints, -21.1 ps at TT and -14.1 ps at SS,

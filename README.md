@@ -14,56 +14,61 @@ ports, two store streams and a 24-entry disambiguation table.
 
 ![Routed layout: M2 to M7 signal routing, the M8 and M9 power grid, macro outlines](runs/routed.png)
 
-The routed layout of run `route_fifth` (`make routed-picture`, from the
-GDS), drawn from M2 up, with the eight macros outlined. The route is the
-first iteration of the detailed router and is not clean.
+The routed layout of run `route_sixth` (`make routed-picture`, from the
+GDS), drawn from M2 up, with the eight macros outlined. The detailed router
+ran its own schedule to no marker, and sign-off's routing, lvs and drc
+checks pass on it.
 
 ## Targets and results
 
-The layout figures come from run `route_fifth` (`runs/route_fifth.rst`),
-made by make from an empty build folder at commit 066b109: the flow to GDS,
-the views and the whole `signoff run`, in 80 minutes. Timing is from that
-`signoff run`, on parasitics extracted from the routed layout, with setup at
-the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10%
-derate on the macro and 40 ps of setup uncertainty. Bench, coverage and
-mutant figures come from the same run, and its main figures are in
+The layout figures come from run `route_sixth` (`runs/route_sixth.rst`),
+made by make from an empty build folder on a new machine: the flow to
+global route at commit 84bc14c with the change of fa1d57e, the detailed
+route, ECO, finish and views at commits e547615 to 03e3859, and the whole
+`signoff run --record` at commit a9ed4b5. Timing is from that `signoff run`,
+on parasitics extracted from the routed layout, with setup at the slow
+corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate
+on the macro and 40 ps of setup uncertainty. Bench, coverage and mutant
+figures come from the same run, and its main figures are in
 `runs/signoff.csv`. The design is not signed off: the verdict is SIGNOFF
-FAIL, with 20 checks passed; routing, lvs, drc, parasitics, slack,
-electrical and goals miss, each with a row in `signoff/pending`.
+FAIL, with 21 checks passed. Routing, lvs, drc and parasitics failed only on
+pending rows with nothing left under them, which are removed; slack,
+electrical, clocks and goals miss, each with a row in `signoff/pending`.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV, every mode | -4.6 ps on 2 endpoints in func and mbist (miss); met in shift |
-| Hold | no negative slack at FF | -24.8 ps on 15 endpoints at FF, on nets the unfinished route detours (miss) |
+| Core clock, setup | 1.25 ns at SS with OCV, every mode | -14.1 ps on 18 endpoints in func and mbist, from `mem_load0_ready` and `mem_store_ready` (miss); met in shift |
+| Hold | no negative slack at FF | -6.0 ps on 27 endpoints at FF; the swap-only ECO adds no hold buffer (miss) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 50.01% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 2.6 (miss, a limit of the frozen RTL); inserts, drains and forwards 1.0 |
-| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,091 synthesised (flat, TABLE_DEPTH 24); 77,648 logic cells on the final database |
+| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,091 synthesised (flat, TABLE_DEPTH 24); 77,554 logic cells on the final database |
 | TABLE_DEPTH | 24 to 48 | 24 |
 | Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
 | Starting utilisation | 54% | 54.0%, 60.7% on the final database |
-| SLVT share | at most 25% of cells | 5.6% (4,311 of 77,648 logic cells, `make cell-report`) |
+| SLVT share | at most 25% of cells | 6.4% (4,999 of 77,554 logic cells, `make cell-report`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
 | Coverage | 90% of lines and branches | passes (sign-off `coverage`) |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (sign-off `mutants`), five survivors (`runs/mutants.rst`) |
 | Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation of the final netlist (`gatesim`, 24 of 24 runs) |
 | Power on the virus workload | | 33.4 mW at SS, 800 MHz (sign-off `power`; estimate, on the specification's SRAM power) |
-| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.08%, VSS 1.21% (sign-off `ir`; estimate, on the specification's SRAM power) |
-| Routing | signals on M1 to M7, clean | M2 to M7 after one detailed routing iteration: 28,998 markers, 1,266 shorts and 277 open nets (miss) |
-| DRC | no class of error beyond a stock block's | spacing and bends on M2 to M7 where the markers lie (miss) |
-| Slew | at most 320 ps at SS | 558 pins over, worst 485 ps (miss) |
-| Clock-pin slew at typical | at most 60 ps | 57.5 ps (sign-off `clocks`, `make clock-report-final`) |
-| Port registers | within 62.5 ps of the mean clock arrival at every corner | 40.4 ps at SS (sign-off `clocks`) |
-| Clock tree, final, extracted | | mean insertion 442.2 / 315.4 / 243.3 ps and flop skew 150.5 / 106.7 / 83.0 ps at SS / TT / FF (`make clock-report-final`) |
+| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.11%, VSS 1.21% (sign-off `ir`; estimate, on the specification's SRAM power) |
+| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the router's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
+| DRC | no class of error beyond a stock block's | passes (sign-off `drc`, on 48 windows of the die) |
+| Slew | at most 320 ps at SS | 671 pins over, worst 459 ps; the swap-only ECO adds no buffer (miss) |
+| Clock-pin slew at typical | at most 60 ps | 65.2 ps on 4 of 13,006 pins (miss, sign-off `clocks`) |
+| Port registers | within 62.5 ps of the mean clock arrival at every corner | 43.9 ps at SS (sign-off `clocks`, `make clock-report-final`) |
+| Clock tree, final, extracted | | mean insertion 440.5 / 313.7 / 241.8 ps and flop skew 148.7 / 105.0 / 81.1 ps at SS / TT / FF (`make clock-report-final`, which fails at TT on the 65.2 ps clock-pin slew) |
 | Timing abstract | equal to the flat block | 2,546 ports within 1.0 ps at each corner (`make check-abstract`) |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; sign-off `sdc`, `constrained` and `exceptions` pass |
 
 ## Status
 
 The design is not signed off. Release 1.0 has not been declared. The flow
-runs from an empty build folder to a routed database, GDS, the views and a
-whole `signoff run` in about 80 minutes (run `route_fifth`, commit 066b109).
+runs from an empty build folder to a clean routed database, GDS, the views
+and a whole `signoff run` in about 4 h 20 min on this machine, 2 h 33 min of
+it in the detailed route on 14 threads (run `route_sixth`).
 
 Closed:
 - The full RTL at TABLE_DEPTH 24, frozen at commit 447d46d, the twelve bench
@@ -71,37 +76,60 @@ Closed:
   mutant bars met, and two Murphi models (`make model`).
 - The constraints by mode, the flow with its own stage and floorplan checks,
   sixteen scan chains ordered by clock leaf, the clock tree with port
-  register latencies, global route with no overflow, the swap-only ECO, fill,
-  GDS and the views.
+  register latencies, global route with no overflow, fill, GDS and the views.
+- Detailed routing: the router's own schedule ends with no marker, and
+  sign-off's routing, lvs (no short, no open net), drc and parasitics pass.
+  The opens of earlier runs came from the ECO's threshold voltage swaps,
+  which took the wires of the swapped cells' nets; the swaps are now applied
+  by odb in a session of their own (`flow/eco_apply.tcl`).
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
-  (`runs/grid_top_layers.rst`), and clock-pin slew at every corner.
+  (`runs/grid_top_layers.rst`).
 - The GDS holds every shape of the database.
 - Hand-off views from `make views`: LEF, Liberty at SS, TT and FF (each in a
   run of its own), netlists, SPEF and the SDC of each mode; the LEF and
   Liberty are committed under `views/` and held to the build by sign-off
-  `rebuilt`. The abstract and LEF pin checks pass and fail on spoiled copies.
-- In the whole `signoff run`: lock, rebuilt, size, placement, structure,
-  grid, design, macros, equiv, bench, coverage, crossings, power, ir,
-  corners, gatesim, rtl, mutants, exceptions, constrained, sdc and clocks.
-- Our own checks on the final database, each shown failing on a spoiled
-  input: scan shift through sixteen chains, four-state run, cell report,
-  clock report at every corner, abstract and LEF pins.
+  `rebuilt`.
+- In the whole `signoff run`: lock, rebuilt, size, placement,
+  structure, design, grid, bench, macros, coverage, equiv, crossings,
+  gatesim, power, corners, mutants, rtl, ir, exceptions, constrained and
+  sdc; routing, lvs, drc and parasitics have nothing left but their stale
+  pending rows.
+- Our own checks on the final database: scan shift through all
+  sixteen chains, the four-state run on RTL and on the final netlist, the
+  cell report (SLVT 6.4%, utilisation 60.7%), the abstract check (2,546
+  ports within 1.0 ps at each corner) and the LEF pin check (2,550 pins),
+  each shown failing on a spoiled input; the clock report passes at SS and
+  FF and fails at TT on the clock-pin slew.
+- CI (`.ci/run`) passed in 12.7 minutes on a clean checkout of commit
+  84bc14c; the later commits change the back-end flow after placement,
+  `views/`, docs and `runs/`, which CI does not run, and one report target.
 
 Open, each with its figure in `signoff/pending`:
-- Detailed routing. The route stops after the router's first iteration
-  (18 minutes on 12 threads); a second iteration on the routed database ran
-  as slowly as a full one. Routing, lvs, drc and parasitics fail on its
-  markers, shorts and open nets, and the hold, setup and slew misses lie on
-  nets that the unfinished route detours.
-- The ECO adds hold buffers and port buffers (for `scan_in[15]`) only on a
-  clean route; that path has not run on a clean route.
+- Setup -14.1 ps at SS (18 endpoints, from `mem_load0_ready` and
+  `mem_store_ready`), hold -6.0 ps at FF (27 endpoints), 671 pins over the
+  320 ps slew limit and the missing port buffer on `scan_in[15]`. The ECO
+  only swaps threshold voltages: its buffered path, which adds hold, slew
+  and port buffers and reroutes the nets it touched, reported over a million
+  violations in its first try on the clean route. That session had
+  extracted parasitics before routing, which drops the router's patches;
+  extraction is now a stage of its own, and the buffered path has not been
+  run again.
+- Clock-pin slew at typical: 65.2 ps on 4 of 13,006 pins against 60 ps
+  (57.5 ps in route_fifth; the cause of the rise was not traced). Our clock
+  report fails at typical on the same figure.
+- Global route now skips repair_timing's last-gasp pass, which crashed on
+  this machine, and leaves -22.9 ps at SS on the same input paths.
 - Power-virus lookups, 2.6 a cycle against 3.8: the hold queue ties the load
   window to 4 vectors a stream, and the RTL is frozen.
-- About 2,400 hold buffers on input paths; scheduling the capture registers
-  early in the tree was not tried.
+- 2,329 hold buffers on input paths (`make input-hold-report`): the
+  registers that capture the store data, descriptor and fill bus inputs are
+  clocked up to 50 ps after the mean arrival that the input delays count
+  from. Clocking them early in the tree was not tried.
+- The bump currents in `doc/integration.rst` are route_fourth's:
+  `make bump-currents` sums 16 mA on VDD against about 48 mA that the rail
+  carries, and stops on VSS, whose source currents come out with both signs.
+  How the IR tables sign a branch's current is not yet understood.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
-- CI took 27.9 minutes at commit 13772a2 while other runs shared the
-  machine, over the 20 aimed at.
 
 ## RTL freeze
 
@@ -150,7 +178,7 @@ models need Debian's `rumur` package.
 | `make place` | floorplan, scan flop swap, taps, power grid and placement |
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and detailed route |
-| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `route_fifth`) |
+| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `route_sixth`) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
 | `make ir-maps`, `make bump-currents` | the IR map of each rail and the current through each bump, from the sign-off run |
