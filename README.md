@@ -67,8 +67,9 @@ electrical, clocks and goals miss, each with a row in `signoff/pending`.
 
 The design is not signed off. Release 1.0 has not been declared. The flow
 runs from an empty build folder to a clean routed database, GDS, the views
-and a whole `signoff run` in about 4 h 20 min on this machine, 2 h 33 min of
-it in the detailed route on 14 threads (run `route_sixth`).
+and a whole `signoff run` in about 4 h 5 min on this machine, 2 h 33 min of
+it in the detailed route on 14 threads, and our own checks and the IR maps
+take 22 minutes more (run `route_sixth`, stage times in its record).
 
 Closed:
 - The full RTL at TABLE_DEPTH 24, frozen at commit 447d46d, the twelve bench
