@@ -197,26 +197,24 @@ Supply and bumps
 
 The block is fed from bumps on a 50 um grid that starts 25 um from the die's
 lower-left corner, VDD and VSS alternating as a checkerboard, so nine bumps
-fall on the block. The M9 straps are 1.6 um wide and come in VDD and VSS
-pairs 4.8 um apart, one pair under each bump column and one halfway between.
-Each bump's 16 um pad lies over a pair and must connect to the strap of its
-own net alone, at the points that sign-off takes as the sources (three on
-the strap, 6 um apart, at the bump's centre). Horizontal M8 straps of the
-same width lie below, and both layers are supply pins in the LEF abstract.
-M8 and M9 carry no signals.
+fall on the block. The M8 (horizontal) and M9 (vertical) straps are 2 um wide
+and alternate between VSS and VDD every 3.125 um, an eighth of the bump pitch,
+with a VSS strap centred on each bump row and column. Each bump's 16 um pad
+lies over five M9 straps and must connect to the straps of its own net alone:
+two for a VDD bump and three for a VSS bump. Sign-off takes as the sources
+three points on each of those straps, 6 um apart and centred on the bump,
+each a 2 um square. Both layers are supply pins in the LEF abstract. M8 and
+M9 carry no signals.
 
-The grid described here and the table below are those of ``route_fourth``. Run ``route_fifth`` changed the
-M8 and M9 grid to 2 um straps every 3.125 um (see the specification), and this section and its
-currents have not yet been refreshed from it. On run ``route_sixth``, ``make bump-currents`` summed
-16 mA over the VDD sources against about 48 mA that the rail carries at the run's power, and stopped
-on VSS, whose source currents came out with both signs, so its figures are not used here until the
-sign of the IR tables' branch currents is understood.
-
-The currents below come from sign-off's static IR run of ``route_fourth``
-(commit 5fd1985) on the power-virus workload at SS and 800 MHz, 29.1 mW in
-all. They are estimates, because the macros' power is the specification's
-SRAM model, and will be refreshed once the route is clean (``make
-bump-currents`` recomputes them from the run's branch currents).
+The currents below come from sign-off's static IR run of ``route_sixth``
+(``signoff run`` at commit a9ed4b5) on the power-virus workload at the typical
+corner and 800 MHz, 33.4 mW in all. ``make bump-currents`` sums, for each
+source square, the branch currents of sign-off's IR tables that cross its
+edge (the tables give each branch's current as a magnitude), and checks that
+each rail's sources add up to its power over the supply voltage: 47.73 mA
+against 47.71 mA on both rails. They are estimates, because the macros' power
+is the specification's SRAM model, and the virus reaches 2.6 lookups a cycle
+rather than the 3.8 of its goal, so they understate a full-rate lookup load.
 
 .. list-table::
    :header-rows: 1
@@ -224,60 +222,69 @@ bump-currents`` recomputes them from the run's branch currents).
    * - Bump
      - Net
      - Centre (um)
-     - M9 strap at x (um)
+     - M9 straps at x (um)
+     - Source points
      - Current (mA)
    * - ``bump_0_0``
      - VDD
      - 25, 25
-     - 27.4
-     - 8.35
+     - 21.875 and 28.125
+     - 6
+     - 8.88
    * - ``bump_0_2``
      - VDD
      - 25, 125
-     - 27.4
-     - 8.58
+     - 21.875 and 28.125
+     - 6
+     - 9.97
    * - ``bump_1_1``
      - VDD
      - 75, 75
-     - 77.4
-     - 9.21
+     - 71.875 and 78.125
+     - 6
+     - 9.86
    * - ``bump_2_0``
      - VDD
      - 125, 25
-     - 127.4
-     - 7.86
+     - 121.875 and 128.125
+     - 6
+     - 9.25
    * - ``bump_2_2``
      - VDD
      - 125, 125
-     - 127.4
-     - 7.54
+     - 121.875 and 128.125
+     - 6
+     - 9.78
    * - ``bump_0_1``
      - VSS
      - 25, 75
-     - 22.6
-     - 9.89
+     - 18.75, 25 and 31.25
+     - 9
+     - 11.86
    * - ``bump_1_0``
      - VSS
      - 75, 25
-     - 72.6
-     - 10.09
+     - 68.75, 75 and 81.25
+     - 9
+     - 11.00
    * - ``bump_1_2``
      - VSS
      - 75, 125
-     - 72.6
-     - 10.36
+     - 68.75, 75 and 81.25
+     - 9
+     - 13.01
    * - ``bump_2_1``
      - VSS
      - 125, 75
-     - 122.6
-     - 11.18
+     - 118.75, 125 and 131.25
+     - 9
+     - 11.86
 
-Each rail carries 41.5 mA in all, the 29.1 mW at 0.7 V, and the largest
-bump current is 11.2 mA on VSS.
+The largest bump current is 13.0 mA, on the VSS bump at 75, 125.
 
-The static drop of that run is 2.63% (18.4 mV) on VDD and 3.35% (23.4 mV) on
-VSS, against the 2.4% that sign-off applies, both at the fill bus input
-buffers on the south edge. These figures are estimates on the same model.
+The static drop of that run is 1.11% (7.75 mV) on VDD and 1.21% (8.45 mV) on
+VSS, against the 2.4% that sign-off applies. These figures are estimates on
+the same model.
 
 Test
 ----

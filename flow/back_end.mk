@@ -11,7 +11,7 @@ MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdu_$(mode).sdc)
 .PHONY: scan cts grt route eco final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks update-views \
-        check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents input-hold-report
+        check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents bump-currents-bad input-hold-report
 
 scan: $(BUILD)/6_scan.odb
 cts: $(BUILD)/7_cts.odb
@@ -237,8 +237,23 @@ check-lef-pins-bad: $(VIEWS)/mdu.lef $(VIEWS)/mdu.v
 	fi
 
 # Current through each bump, from sign-off's IR run
+# The sources of each rail must sum to its power over the supply voltage.
+# The spoiled run takes each source square as 1.6 um wide instead of 2, and
+# must fail on that balance.
 bump-currents:
-	python3 scripts/bump_currents.py --ir build/signoff/mdu/ir --bumps signoff/mdu.bumps.toml
+	@mkdir -p $(LOGS)
+	python3 scripts/bump_currents.py --ir build/signoff/mdu/ir --bumps signoff/mdu.bumps.toml | tee $(LOGS)/bump_currents.log
+
+bump-currents-bad:
+	@mkdir -p $(LOGS)
+	@if python3 scripts/bump_currents.py --ir build/signoff/mdu/ir --bumps signoff/mdu.bumps.toml --source-half-um 0.8 \
+	    > $(LOGS)/bump_currents_bad.log 2>&1; then \
+	  cat $(LOGS)/bump_currents_bad.log; echo "bump currents passed spoiled source squares"; exit 1; \
+	elif grep -q "sources sum to .* but the rail draws" $(LOGS)/bump_currents_bad.log; then \
+	  cat $(LOGS)/bump_currents_bad.log; echo "bump currents failed the spoiled source squares on the balance, as they must"; \
+	else \
+	  cat $(LOGS)/bump_currents_bad.log; echo "bump currents failed, but not on the balance"; exit 1; \
+	fi
 
 # Supply sources at the bumps
 # signoff/mdu.bumps.toml is committed, since sign-off reads it at every run,
@@ -268,4 +283,4 @@ signoff-run: $(BUILD)/10_final.odb $(BUILD)/10_final.gds views $(MACRO_POWER_LIB
 
 own-checks: scan-shift scan-shift-broken four-state-rtl four-state four-state-broken cell-report cell-report-bad \
             clock-report-final clock-report-bad routed-picture check-abstract check-abstract-bad check-lef-pins \
-            check-lef-pins-bad
+            check-lef-pins-bad bump-currents bump-currents-bad
