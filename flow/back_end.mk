@@ -8,7 +8,7 @@ VIEW_MODES := func shift mbist
 VIEWS := $(BUILD)/views
 MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdu_$(mode).sdc)
 
-.PHONY: scan cts grt route eco final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
+.PHONY: scan cts grt route eco swap final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks update-views \
         check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents bump-currents-bad input-hold-report
@@ -18,6 +18,7 @@ cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
+swap: $(BUILD)/9_swap.odb
 final: $(BUILD)/10_final.odb
 views: $(VIEWS)/mdu.lef $(VIEWS)/mdu.v $(VIEWS)/mdu_physical.v $(MODE_SDCS) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdu_$(corner).lib $(VIEWS)/mdu_$(corner).spef)
@@ -54,26 +55,38 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
-# Parasitics of the routed database
+# Parasitics of the routed databases
 $(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/9_extract.log flow/extract.tcl
+	EXTRACT_STAGE=9_route $(OPENROAD) -log $(LOGS)/9_extract.log flow/extract.tcl
 
-# Timing ECO on the extracted routed database
-# A swap-only ECO writes its swaps, and flow/eco_apply.tcl applies them to the
-# routed database in a session of its own.
-$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/config.tcl flow/eco.tcl flow/eco_apply.tcl \
-    $(FLOW_SDC) FORCE
+$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb flow/extract.tcl
+	@mkdir -p $(LOGS)
+	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(LOGS)/9_eco_extract.log flow/extract.tcl
+
+# Timing ECO with buffers on the extracted routed database, routed again
+$(BUILD)/9_eco.inputs: $(BUILD)/9_route.odb $(BUILD)/9_route.spef flow/config.tcl flow/eco.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 	@mkdir -p $(LOGS)
-	rm -f $(BUILD)/9_eco_swaps.txt
 	$(OPENROAD) -log $(LOGS)/9_eco.log flow/eco.tcl
-	if [ -f $(BUILD)/9_eco_swaps.txt ]; then $(OPENROAD) -log $(LOGS)/9_eco_apply.log flow/eco_apply.tcl; fi
+
+# Threshold voltage swaps on the second route's extraction
+# flow/eco_swap.tcl writes the swaps, and flow/eco_apply.tcl applies them to
+# the rerouted database in a session of its own.
+$(BUILD)/9_swap.inputs: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/config.tcl flow/eco_swap.tcl flow/eco_apply.tcl \
+    $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/9_swap.odb: $(BUILD)/9_swap.inputs
+	@mkdir -p $(LOGS)
+	rm -f $(BUILD)/9_swaps.txt
+	$(OPENROAD) -log $(LOGS)/9_swap.log flow/eco_swap.tcl
+	$(OPENROAD) -log $(LOGS)/9_swap_apply.log flow/eco_apply.tcl
 
 # Fill, netlist, DEF, GDS, SDC, SPEF and the abstract
-$(BUILD)/10_final.inputs: $(BUILD)/9_eco.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
+$(BUILD)/10_final.inputs: $(BUILD)/9_swap.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.v $(BUILD)/10_final.gds $(BUILD)/10_final.spef $(BUILD)/10_views.sdc &: \

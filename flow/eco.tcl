@@ -1,4 +1,12 @@
-# Post-route timing ECO on extracted parasitics
+# Post-route ECO with buffers, on the extracted parasitics of the first route
+# The repair sees the routed wires: in run route_sixth the route read setup
+# 77 ps worse than global route and 699 pins over the slew limit, against 4
+# there, mostly nets from a flop's inverter to an output port buffer at the
+# die's edge. The stage adds port buffers, splits clock leaf nets whose pins
+# are over the slew bound, repairs slew, setup and hold with buffers and
+# sizing, legalises only the new and changed cells, and routes again. The
+# timing of the new route is taken from its own extraction by
+# flow/eco_swap.tcl, which recovers what is left by threshold voltage swaps.
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
 
@@ -28,108 +36,20 @@ proc print_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Parasitics of the routed wires, from the extraction stage
-# extract_parasitics drops the router's patches from the database in memory,
-# so this session never extracts before it writes its database. The kit has
-# one set of extraction rules, so both corners read the same SPEF.
-set rcx_rules $::platform_dir/rcx_patterns.rules
+# Parasitics of the routed wires, from the extraction stage. The kit has one
+# set of extraction rules, so both corners read the same SPEF.
 foreach corner {slow fast} {
   read_spef -corner $corner $::build_dir/9_route.spef
 }
 print_slack "routed"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_route_hold.rpt
-
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_route_drv.rpt
 
-# Threshold voltage swap
-# The router works on every marker on the die, on the nets that the repair
-# touched or not, so rerouting on a route that still has its markers takes
-# as long as the route itself (an incremental route of 658 nets was a fifth
-# done after 35 minutes). Such a route gets a swap in place, with no new
-# cell and no reroute, and hold, slew and port buffers are left to sign-off.
-# On a clean route the buffered path below has not yet rerouted clean: in
-# run route_sixth its incremental route reported 1,258,287 violations at 30%
-# of its first iteration and was stopped. That session had extracted before
-# routing, which drops the router's patches, the likely cause; it no longer
-# does. Until the buffered path has routed clean, eco_mode is swap.
-set eco_mode swap
-set block [ord::get_db_block]
-set markers [lindex [read [open $reports/9_route_markers.txt]] 1]
-if {$markers > 0 || $eco_mode eq "swap"} {
-  puts "eco: the route has $markers markers and the mode is $eco_mode, so the repair only swaps threshold voltages"
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-
-  # The kit's LVT, RVT and SLVT cells share their footprint and pins, so a swap
-  # keeps every wire. Clock cells are dont_touch, so the tree keeps its
-  # latencies.
-  set clock_cells {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        lappend clock_cells $inst
-        $inst setDoNotTouch 1
-        break
-      }
-    }
-  }
-  # The global router's callback on a swapped cell crashes unless the router
-  # holds its routes, so it routes once here. Its guides are not used again.
-  global_route -start_incremental
-  repair_timing -setup -sequence "vt_swap" -setup_margin 0 -repair_tns 100 -max_iterations 200 \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-  foreach inst $clock_cells {
-    $inst setDoNotTouch 0
-  }
-  print_slack "after swap"
-
-  # Every change must be a swap in place
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "eco: [$inst getName] is a new cell"
-    }
-    lassign [dict get $before $name] master x y orient
-    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
-      error "eco: $name moved"
-    }
-    set now [[$inst getMaster] getName]
-    if {$now ne $master} {
-      if {[regsub {_ASAP7_75t_(R|L|SL)$} $now {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]} {
-        error "eco: $name changed from $master to $now, which is more than a threshold voltage swap"
-      }
-      incr swapped
-    }
-  }
-  if {[llength [$block getInsts]] != [dict size $before]} {
-    error "eco: cells were removed"
-  }
-  puts "eco: $swapped cells swapped to another threshold voltage"
-  report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_setup.rpt
-  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_hold.rpt
-
-  # The swaps are applied to the routed database in a session of its own
-  # (flow/eco_apply.tcl). In this one, the resizer's swap took the wires of
-  # every net on a swapped cell (253 open nets from 88 swaps in run
-  # route_sixth), so its database is not written.
-  set swaps [open $::build_dir/9_eco_swaps.txt w]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
-      puts $swaps [list [$inst getName] $master]
-    }
-  }
-  close $swaps
-  exit
-}
-
-# Cells and pins before repair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Cells and pins before repair
 proc cell_state {block} {
   set state [dict create]
   foreach inst [$block getInsts] {
@@ -146,26 +66,28 @@ proc cell_state {block} {
 }
 set before [cell_state $block]
 
-# Repair with the global router in incremental mode
-# The router follows every net that the repair changes, and at the end
-# routes those nets alone. Clock cells are dont_touch, so the tree keeps its
-# latencies. Buffers are not removed, so no net disappears under the router.
-set clock_cells {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend clock_cells $inst
-      break
+proc clock_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend cells $inst
+        break
+      }
     }
   }
+  return $cells
 }
+
+# The global router follows every net that the repair changes and gives the
+# changed nets new guides at the end. The other nets keep their guides.
 global_route -start_incremental
 
 # Port buffers
 # buffer_ports runs at placement, when the scan inputs have no load yet, and
 # a scan input whose first flop needed no hold buffer reached it directly
-# (scan_in[14] in route_fourth). Each input that drives anything but a
-# buffer gets one beside its pin.
+# (scan_in[14] in route_fourth, scan_in[15] in route_sixth). Each input that
+# drives anything but a buffer gets one beside its pin.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -193,25 +115,98 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers added"
 
-repair_design -max_utilization 75
+# Clock leaf nets over the slew bound
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. In run
+# route_sixth the worst pins read 65.2 ps there and 72.5 ps at the slow
+# corner (a ratio of 1.11), all on gated leaf nets whose few registers lie
+# in two groups 20 to 45 um apart. A leaf net with a clock pin over 60 ps at
+# the slow corner (about 54 ps at the typical one) is split in two along its
+# longer side, with a leaf buffer at the centre of each half, as the clock
+# tree stage does with the estimated wires.
+set leaf_buffer BUFx8_ASAP7_75t_R
+set clock_slew_bound 60
+set clock_buffer_count 0
+proc buffer_clock_pins {pins master} {
+  global clock_buffer_count
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  set buffer [insert_buffer -buffer_cell $master -load_pins $pins \
+    -buffer_name eco_clock_split_$clock_buffer_count -net_name eco_clock_split_net_$clock_buffer_count]
+  incr clock_buffer_count
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+}
+set wide_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_bound} {
+    lappend wide_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set wide_nets [lsort -unique $wide_nets]
+foreach name $wide_nets {
+  set entries {}
+  set x_low 1e12
+  set x_high -1e12
+  set y_low 1e12
+  set y_high -1e12
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input && is_register_clock == 1"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend entries [list $x $y $pin]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 0 : 1}]
+  set entries [lsort -integer -index $axis $entries]
+  set half [expr {[llength $entries] / 2}]
+  if {$half == 0} {
+    error "eco: clock net $name has a pin over $clock_slew_bound ps and a single register"
+  }
+  foreach group [list [lrange $entries 0 [expr {$half - 1}]] [lrange $entries $half end]] {
+    buffer_clock_pins [lmap entry $group {lindex $entry 2}] $leaf_buffer
+  }
+  puts "eco: clock net $name split in two"
+}
+puts "eco: [llength $wide_nets] clock leaf nets over $clock_slew_bound ps at the slow corner split in two"
+
+# Slew, capacitance and fanout, with 10% in hand for the reroute
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+print_slack "after design repair"
+
+# Timing repair
+# Clock cells, the new leaf buffers too, are dont_touch, so the tree keeps
+# its latencies. Both repairs keep margin for the reroute: sign-off timed
+# route_fifth's setup 5.1 ps worse than the ECO did on its own extraction,
+# and hold moved by up to 8 ps between global route and the routed database.
+set clock_cells [clock_cells $block]
 foreach inst $clock_cells {
   $inst setDoNotTouch 1
 }
-# Sign-off timed route_fifth's setup 5.1 ps worse than this stage did
-# on its own extraction (-4.6 against +0.5 ps), so both repairs keep 5 ps in hand.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing -hold -hold_margin 8 -max_utilization 75
 print_slack "after repair"
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_repair_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_repair_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_repair_drv.rpt
 
 # Legalise the new and resized cells only
 # Every other cell is locked, so the routed wires around it stay valid.
-set after [cell_state $block]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } else {
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -229,10 +224,9 @@ if {[dict size $before] > [llength [$block getInsts]]} {
   error "eco: cells were removed"
 }
 
-# Nets to reroute
-# A net is rerouted when one of its cells is new, changed master or moved,
-# or when its pins changed. The old wires of those nets are destroyed, so
-# the detailed router routes them again from the incremental guides.
+# Nets whose pins changed
+# A net is touched when one of its cells is new, changed master or moved, or
+# when its pins changed.
 set after [cell_state $block]
 set touched [dict create]
 dict for {name state} $after {
@@ -248,75 +242,44 @@ dict for {name state} $after {
     }
   }
 }
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+global_connect
+
+# Detailed route
+# In a session of its own, the router does not route only the touched nets:
+# a trial on route_sixth's database with one port buffer added ran its first
+# iteration over the whole die (half of it in 24 minutes on 8 threads, slower
+# than the first route's), and logged errors (DRT-1231) on pins of untouched
+# nets that the old wires left without an access point; the trial was stopped
+# at half of that iteration. So every signal and clock wire is taken up and
+# the block is routed again from its guides, with the schedule of the routing
+# stage (flow/detail_route.tcl); the untouched nets keep the guides that
+# their first route followed.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
-  incr rerouted
 }
-puts "eco: [llength $changed] cells added or resized, $rerouted nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
-global_connect
+puts "eco: wires of $destroyed nets taken up"
+detailed_route \
+  -output_drc $reports/9_eco_drc.rpt \
+  -droute_end_iter 40 \
+  -drc_report_iter_step 5 \
+  -verbose 1
+write_db $::build_dir/9_eco.odb
 
-# Detailed route of the touched nets
-# The router also works on any marker left by the main route. On a routed
-# block it can stop with DRT-1231 (a pin with no access point) on a net that
-# the repair did not touch, whose old wires block the pin. The wires of each
-# net so named are destroyed too, and the route runs again, at most three
-# times. The router writes the pin's name to the log, not to the error.
-set eco_log $::build_dir/logs/9_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt == 3 || ![file exists $eco_log]} {
-    error "eco: detailed route failed: $message"
-  }
-  set text [read [open $eco_log]]
-  set blocked 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text] {
-    set iterm NULL
-    if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
-      set iterm [$inst findITerm $term_name]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: DRT-1231 names $pin, which is not a connected pin"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      puts "eco: wires of [[$iterm getNet] getName] destroyed for $pin"
-      incr blocked
-    }
-  }
-  if {$blocked == 0} {
-    error "eco: detailed route failed with DRT-1231 and no named pin had wires left: $message"
-  }
-}
 set markers 0
 if {[file exists $reports/9_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read [open $reports/9_eco_drc.rpt]]]
 }
 puts "eco: detailed route left $markers violations"
-
-# The database is written before the new extraction, which drops the
-# router's patches.
-write_db $::build_dir/9_eco.odb
-
-# Timing on the new extraction
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::build_dir/9_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::build_dir/9_eco.spef
-}
-print_slack "after reroute"
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_drv.rpt
+set summary [open $reports/9_eco_markers.txt w]
+puts $summary "markers $markers"
+close $summary

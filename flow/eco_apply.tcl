@@ -1,4 +1,4 @@
-# Threshold voltage swaps of the ECO, applied to the routed database
+# Threshold voltage swaps of flow/eco_swap.tcl, applied to the rerouted database
 # The kit's LVT, RVT and SLVT cells share their footprint and pins, so a swap
 # by odb keeps every wire. The stage stops if any net loses its wires.
 set flow_dir [file dirname [info script]]
@@ -9,7 +9,7 @@ foreach lef $::cell_lefs {
   read_lef $lef
 }
 read_lef $::macro_lef
-read_db $::build_dir/9_route.odb
+read_db $::build_dir/9_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -25,7 +25,7 @@ proc wired_nets {block} {
 set wired_before [wired_nets $block]
 
 set swapped 0
-set swaps [open $::build_dir/9_eco_swaps.txt]
+set swaps [open $::build_dir/9_swaps.txt]
 while {[gets $swaps line] >= 0} {
   lassign $line name master_name
   set inst [$block findInst $name]
@@ -49,4 +49,4 @@ if {$wired_after ne $wired_before} {
   error "eco apply: [expr {[llength $wired_before] - [llength $wired_after]}] nets lost their wires"
 }
 puts "eco apply: $swapped cells swapped, [llength $wired_after] routed nets kept their wires"
-write_db $::build_dir/9_eco.odb
+write_db $::build_dir/9_swap.odb

@@ -9,7 +9,7 @@ read_lef $::macro_lef
 foreach lib $::lib_files(slow) {
   read_liberty $lib
 }
-read_db $::build_dir/9_eco.odb
+read_db $::build_dir/9_swap.odb
 set ::clock_tree_built 1
 read_sdc $::sdc_file
 file mkdir $::report_dir
