@@ -238,3 +238,10 @@ sources, against about 48 mA that 33.4 mW draws at 0.7 V, and stopped on
 VSS, whose sources came out with both signs. The branch current sign of the
 tables is not understood yet, so the bump table in the integration notes
 stays route_fourth's.
+
+Correction, from the next session: the IR tables give each branch's current
+as a magnitude, with no sign, and sign-off's IR script makes each source
+point a 2 um square, not 1.6 um. Summing the magnitudes of the branches
+that cross each 2 um square, ``make bump-currents`` gives 47.73 mA on each
+rail of this run, against the 47.71 mA that 33.4 mW draws at 0.7 V, and the
+integration notes now hold this run's bump table.
