@@ -206,13 +206,13 @@ three points on each of those straps, 6 um apart and centred on the bump,
 each a 2 um square. Both layers are supply pins in the LEF abstract. M8 and
 M9 carry no signals.
 
-The currents below come from sign-off's static IR run of ``route_sixth``
-(``signoff run`` at commit a9ed4b5) on the power-virus workload at the typical
-corner and 800 MHz, 33.4 mW in all. ``make bump-currents`` sums, for each
+The currents below come from sign-off's static IR run of ``route_seventh``
+(``signoff run`` at commit 9f5baa1) on the power-virus workload at the typical
+corner and 800 MHz, 33.5 mW in all. ``make bump-currents`` sums, for each
 source square, the branch currents of sign-off's IR tables that cross its
 edge (the tables give each branch's current as a magnitude), and checks that
-each rail's sources add up to its power over the supply voltage: 47.73 mA
-against 47.71 mA on both rails. They are estimates, because the macros' power
+each rail's sources add up to its power over the supply voltage: 47.88 mA
+against 47.86 mA on both rails. They are estimates, because the macros' power
 is the specification's SRAM model, and the virus reaches 2.6 lookups a cycle
 rather than the 3.8 of its goal, so they understate a full-rate lookup load.
 
@@ -230,13 +230,13 @@ rather than the 3.8 of its goal, so they understate a full-rate lookup load.
      - 25, 25
      - 21.875 and 28.125
      - 6
-     - 8.88
+     - 8.90
    * - ``bump_0_2``
      - VDD
      - 25, 125
      - 21.875 and 28.125
      - 6
-     - 9.97
+     - 10.02
    * - ``bump_1_1``
      - VDD
      - 75, 75
@@ -248,41 +248,41 @@ rather than the 3.8 of its goal, so they understate a full-rate lookup load.
      - 125, 25
      - 121.875 and 128.125
      - 6
-     - 9.25
+     - 9.22
    * - ``bump_2_2``
      - VDD
      - 125, 125
      - 121.875 and 128.125
      - 6
-     - 9.78
+     - 9.88
    * - ``bump_0_1``
      - VSS
      - 25, 75
      - 18.75, 25 and 31.25
      - 9
-     - 11.86
+     - 11.90
    * - ``bump_1_0``
      - VSS
      - 75, 25
      - 68.75, 75 and 81.25
      - 9
-     - 11.00
+     - 11.01
    * - ``bump_1_2``
      - VSS
      - 75, 125
      - 68.75, 75 and 81.25
      - 9
-     - 13.01
+     - 13.15
    * - ``bump_2_1``
      - VSS
      - 125, 75
      - 118.75, 125 and 131.25
      - 9
-     - 11.86
+     - 11.83
 
-The largest bump current is 13.0 mA, on the VSS bump at 75, 125.
+The largest bump current is 13.2 mA, on the VSS bump at 75, 125.
 
-The static drop of that run is 1.11% (7.75 mV) on VDD and 1.21% (8.45 mV) on
+The static drop of that run is 1.08% (7.57 mV) on VDD and 1.20% (8.37 mV) on
 VSS, against the 2.4% that sign-off applies. These figures are estimates on
 the same model.
 
