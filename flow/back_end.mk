@@ -75,7 +75,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.inputs
 # Threshold voltage swaps on the second route's extraction
 # flow/eco_swap.tcl writes the swaps, and flow/eco_apply.tcl applies them to
 # the rerouted database in a session of its own.
-$(BUILD)/9_swap.inputs: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/config.tcl flow/eco_swap.tcl flow/eco_apply.tcl \
+$(BUILD)/9_swap.inputs: $(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/config.tcl flow/eco_swap.tcl flow/vt_fix.tcl flow/eco_apply.tcl \
     $(FLOW_SDC) FORCE
 	$(stamp)
 

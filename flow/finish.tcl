@@ -10,8 +10,6 @@ foreach lib $::lib_files(slow) {
   read_liberty $lib
 }
 read_db $::build_dir/9_swap.odb
-set ::clock_tree_built 1
-read_sdc $::sdc_file
 file mkdir $::report_dir
 set final $::build_dir/10_final
 
@@ -33,8 +31,24 @@ check_placement -verbose
 write_db $final.odb
 write_def $final.def
 write_verilog $final.v
-write_sdc -no_timestamp $final.sdc
 write_abstract_lef -bloat_occupied_layers $::build_dir/mdu.lef
+
+# Parasitics
+set rcx_rules $::platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $final.spef
+read_spef $final.spef
+
+# The SDC is read after the parasitics, as sign-off reads it: its port budgets
+# count from the register nearest the mean clock arrival, which is chosen when
+# the SDC is read. Read before the parasitics, that choice is made on unwired
+# timing; in run vt_repair it fell on a register 26 ps later than the mean,
+# and the final report read -15.7 ps on input paths where sign-off's order
+# gives +3.2 ps.
+set ::clock_tree_built 1
+read_sdc $::sdc_file
+write_sdc -no_timestamp $final.sdc
 
 # The timing models are written from an SDC without set_driving_cell, which
 # write_timing_model would otherwise count into every arc.
@@ -47,13 +61,6 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-
-# Parasitics
-set rcx_rules $::platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final.spef
-read_spef $final.spef
 report_worst_slack -max
 report_worst_slack -min
 set summary $::report_dir/10_final_summary.rpt
