@@ -130,6 +130,13 @@ register is given under Views below. Sign-off drives every input with a
 clock latency left out, and have no hold requirement. In scan shift every
 port gets half of the 10 ns period.
 
+Inside the block, the worst hold slack at FF is +2.4 ps and the worst setup
+slack at SS +3.2 ps (sign-off, run ``vt_repair``). A tile that times the
+block flat, with both netlists and their parasitics in one session, can read
+hold inside the block a few picoseconds worse than the block read alone, so
+such a top should check the block's internal hold paths rather than assume
+them met.
+
 Fill bus
 --------
 
@@ -206,12 +213,12 @@ three points on each of those straps, 6 um apart and centred on the bump,
 each a 2 um square. Both layers are supply pins in the LEF abstract. M8 and
 M9 carry no signals.
 
-The currents below come from sign-off's static IR run of ``route_seventh``
-(``signoff run`` at commit 9f5baa1) on the power-virus workload at the typical
+The currents below come from sign-off's static IR run of ``vt_repair``
+(``signoff run`` at commit fae06f2) on the power-virus workload at the typical
 corner and 800 MHz, 33.5 mW in all. ``make bump-currents`` sums, for each
 source square, the branch currents of sign-off's IR tables that cross its
 edge (the tables give each branch's current as a magnitude), and checks that
-each rail's sources add up to its power over the supply voltage: 47.88 mA
+each rail's sources add up to its power over the supply voltage: 47.89 mA
 against 47.86 mA on both rails. They are estimates, because the macros' power
 is the specification's SRAM model, and the virus reaches 2.6 lookups a cycle
 rather than the 3.8 of its goal, so they understate a full-rate lookup load.
@@ -230,7 +237,7 @@ rather than the 3.8 of its goal, so they understate a full-rate lookup load.
      - 25, 25
      - 21.875 and 28.125
      - 6
-     - 8.90
+     - 8.91
    * - ``bump_0_2``
      - VDD
      - 25, 125
@@ -388,24 +395,22 @@ An input has scalar setup and hold arcs to the rising edge of its clock pin,
 and an output has clock-to-output tables over its load, so the clock
 insertion is inside the arcs and the tile sees the block's clock pin alone.
 ``VDD`` and ``VSS`` appear as plain pins without arcs. Note these limits of
-the model:
+the model, with figures from ``make check-abstract`` on run ``vt_repair``:
 
 * It carries no derate, because ``write_timing_model`` sets the SDC's
-  derates aside. The 5% OCV and the macro's 10% take up to 64.5 ps of setup
-  and 49.8 ps of hold from a port's flat slack at SS, and 34.2 and 27.4 ps
+  derates aside. The 5% OCV and the macro's 10% take up to 65.4 ps of setup
+  and 50.3 ps of hold from a port's flat slack at SS, and 34.8 and 28.5 ps
   at FF. The tile must keep that margin at the block's ports or derate the
   arcs itself.
 * An output has one clock-to-output table, from the late arrival, which
   serves for hold too. The abstract therefore overstates hold at an output
-  by the spread between late and early arrival, up to 70.2 ps at SS and
-  37.6 ps at FF.
+  by the spread between late and early arrival, up to 75.1 ps at SS and
+  39.5 ps at FF.
 * An output's table adds its buffer's response to the load as if the load
   sat at the buffer. At the sign-off load of 10 fF the abstract's output
-  slack lies within 12.5 ps of the flat one on 1,516 of the 1,533 timed
-  outputs at SS. The other 17 (``scan_out``, ``mem_store_mask``,
-  ``mem_load1_valid``, ``mem_load2_valid`` and ``mbist_fail`` bits) have
-  long wires from their buffers (20 fF on ``scan_out[15]``), and there the
-  two differ by up to 25.5 ps at SS. At FF every output is within 12.5 ps.
+  slack differs from the flat one by up to 22.1 ps for setup and 28.2 ps
+  for hold at SS, and 14.2 and 12.7 ps at FF, both maxima in the group of
+  the memory port's outputs (680 ps budget).
 * The reset pins show plain setup arcs. In the SDC they are bounded by a
   maximum delay that leaves the clock latency out, which the tile must
   constrain itself.
@@ -413,8 +418,9 @@ the model:
 To time the abstract alone against the budgets, with an ideal clock at its
 pin, add the latency of the reference register to an input's budget and
 subtract it from an output's. These are the registers that the SDC names as
-reference pins, nearest the mean arrival, and their late and early latency
-in ps:
+reference pins, nearest the mean arrival at SS, and their late and early
+latency in ps with the SDC's 5% derate, read on the final database of run
+``vt_repair`` in one session a corner:
 
 .. list-table::
    :header-rows: 1
@@ -425,15 +431,15 @@ in ps:
      - TT
      - FF
    * - ``core_clk``
-     - ``u_regs.u_core.g_counter[5].u_counter.value[19]``
-     - 396.8 / 378.8
-     - 289.3 / 277.2
-     - 225.9 / 216.9
+     - ``u_load_agen1.base_q[8]``
+     - 471.0 / 406.4
+     - 336.5 / 291.0
+     - 260.1 / 225.6
    * - ``fabric_clk``
-     - ``u_regs.u_fabric.counts[101]``
-     - 281.8 / 268.7
-     - 210.2 / 201.5
-     - 167.8 / 161.4
+     - ``u_regs.u_fabric.counts[236]``
+     - 335.9 / 290.5
+     - 245.0 / 212.7
+     - 193.3 / 168.4
 
 The SDC files are written by ``write_sdc`` from ``constraints/`` on the final
 database. Their budgets name those registers' clock pins, so they apply to

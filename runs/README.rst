@@ -159,6 +159,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 32,277 router markers; 24 DRC rules on 48 windows
      - 11,487 (13,360 with macros) at global route
+   * - `vt_repair <vt_repair.rst>`_, route_seventh's second route, slew and hold by threshold voltage swaps, whole sign-off
+     - 10_final, GDS and views
+     - +3.2 (sign-off, SS)
+     - 0.0 (sign-off, SS)
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 router markers (route_seventh's wires); sign-off drc passes; IR 1.08% and 1.20%
+     - 11,472 on the final database
    * - `route_seventh <route_seventh.rst>`_, buffered ECO on the extraction, second route, swaps, whole sign-off
      - 10_final, GDS and views
      - +3.2 (sign-off, SS)

@@ -11,10 +11,10 @@ mdu,die_area_um2,23304.1
 mdu,die_aspect,1.20248
 mdu,excepted_endpoints,3176
 mdu,exceptions,18
-mdu,hold_slack_ns,-0.007144
+mdu,hold_slack_ns,0.00243
 mdu,max_delays_ns,1.25
 mdu,period_ns,1.25
-mdu,power_mw,33.5181
+mdu,power_mw,33.523
 mdu,setup_slack_ns,0.00319
 mdu,synth_cells,65091
 mdu,timed_endpoints,99648

@@ -14,30 +14,32 @@ ports, two store streams and a 24-entry disambiguation table.
 
 ![Routed layout: M2 to M7 signal routing, the M8 and M9 power grid, macro outlines](runs/routed.png)
 
-The routed layout of run `route_seventh` (`make routed-picture`, from the
-GDS), drawn from M2 up, with the eight macros outlined. The second detailed
-route, after the buffered ECO, ran the router's own schedule to no marker,
-and sign-off's routing, lvs and drc checks pass on it.
+The routed layout of run `vt_repair` (`make routed-picture`, from the
+GDS), drawn from M2 up, with the eight macros outlined. Its wires are those
+of route_seventh's second detailed route, after the buffered ECO, which ran
+the router's own schedule to no marker; sign-off's routing, lvs and drc
+checks pass on it.
 
 ## Targets and results
 
-The layout figures come from run `route_seventh` (`runs/route_seventh.rst`):
+The layout figures come from run `vt_repair` (`runs/vt_repair.rst`):
 route_sixth's first routed database, made by make from an empty build folder
-on this machine (flow of commits 84bc14c to 03e3859), then the buffered ECO
-with its second route, the swaps, finish and views at commit 18f1fbd, and
-the whole `signoff run --record` at commit 9f5baa1. Timing is from that
-`signoff run`, on parasitics extracted from the routed layout, with setup at
-the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10%
-derate on the macro and 40 ps of setup uncertainty. Bench, coverage and
-mutant figures come from the same run, and its main figures are in
-`runs/signoff.csv`. The design is not signed off: the verdict is
-SIGNOFF OPEN, with 26 checks passed and none failed. Slack, electrical and goals miss, each with a row in
-`signoff/pending`.
+on this machine (flow of commits 84bc14c to 03e3859), route_seventh's
+buffered ECO and second route (commit 18f1fbd), then the swap stage with its
+slew and hold repair, finish and views at commit fae06f2, and the whole
+`signoff run --record` at that commit. Timing is from that `signoff run`, on
+parasitics extracted from the routed layout, with setup at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on the
+macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
+come from the same run, and its main figures are in `runs/signoff.csv`. The
+design is not signed off: the verdict is SIGNOFF OPEN, with 28 checks passed
+and none failed. Only goals misses, on the power virus's lookup rate, with
+its row in `signoff/pending`.
 
 | Target | Specification | Result |
 |---|---|---|
 | Core clock, setup | 1.25 ns at SS with OCV, every mode | met in every mode, +3.2 ps at SS (sign-off) |
-| Hold | no negative slack at FF | -7.1 ps on 10 endpoints at FF, and -1.5 ps on 2 at TT, after the second route (miss) |
+| Hold | no negative slack at FF | met in every mode, +2.4 ps at FF and +7.4 ps at TT (sign-off; -7.1 ps at FF before the swap stage's hold repair) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 50.01% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 2.6 (miss, a limit of the frozen RTL); inserts, drains and forwards 1.0 |
@@ -45,7 +47,7 @@ SIGNOFF OPEN, with 26 checks passed and none failed. Slack, electrical and goals
 | TABLE_DEPTH | 24 to 48 | 24 |
 | Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
 | Starting utilisation | 54% | 54.0%, 61.1% on the final database |
-| SLVT share | at most 25% of cells | 6.4% (5,062 of 78,606 logic cells) (`make cell-report`) |
+| SLVT share | at most 25% of cells | 6.5% (5,081 of 78,606 logic cells) (`make cell-report`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
 | Coverage | 90% of lines and branches | passes (sign-off `coverage`) |
@@ -55,23 +57,25 @@ SIGNOFF OPEN, with 26 checks passed and none failed. Slack, electrical and goals
 | Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.08%, VSS 1.20% (sign-off `ir`; estimate, on the specification's SRAM power) |
 | Routing | signals on M1 to M7, clean | M2 to M7, 802,391 um, no marker after the second route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
 | DRC | no class of error beyond a stock block's | passes (sign-off `drc`, on 48 windows of the die) |
-| Slew | at most 320 ps at SS | 13 pins over, worst 346 ps at `output1087/A` (miss; 671 in route_sixth) |
+| Slew | at most 320 ps at SS | met, worst 304.4 ps at `_070490_/C` (sign-off `electrical`; 13 pins over in route_seventh, 671 in route_sixth) |
 | Port buffers | every input meets a buffer first | passes (sign-off `electrical`) |
 | Clock-pin slew at typical | at most 60 ps | passes (sign-off `clocks`); worst 51.3 ps of 13,006 pins (`make clock-report-final`) |
-| Port registers | within 62.5 ps of the mean clock arrival at every corner | 44.4 ps at SS (`make clock-report-final`) |
-| Clock tree, final, extracted | | mean insertion 438.9 / 312.6 / 241.0 ps and flop skew 193.6 / 136.1 / 103.1 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
+| Port registers | within 62.5 ps of the mean clock arrival at every corner | 44.2 ps at SS (`make clock-report-final`) |
+| Clock tree, final, extracted | | mean insertion 438.7 / 312.5 / 241.0 ps and flop skew 192.8 / 135.0 / 101.7 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
 | Timing abstract | equal to the flat block | 2,546 ports within 1.0 ps at each corner (`make check-abstract`) |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; sign-off `sdc`, `constrained` and `exceptions` pass |
 
 ## Status
 
-The design is not signed off. Release 1.0 has not been declared. The flow
+The design is not signed off. Release 1.0 has not been declared: the power
+virus's lookup rate misses its goal, and that needs an RTL change. The flow
 runs from an empty build folder to a clean routed database, GDS, the views
 and a whole `signoff run`; with the buffered ECO and its second route that
-is about 7 h 10 min on this machine (route_sixth's 4 h 5 min, plus 2 h 57 min
-for the ECO and its route on 14 threads and 8 min for the second extraction
-and the swaps), over the six hours aimed at. Our own checks and the IR maps
-take about 22 minutes more (stage times in `runs/route_seventh.rst`).
+is about 7 h 25 min on this machine (route_sixth's 4 h 5 min, plus 2 h 57 min
+for the ECO and its route on 14 threads, 5 min for the second extraction and
+7 min 30 s for the swap stage, whose slew and hold repair times all three
+corners, and a sign-off run of 54 min), over the six hours aimed at. Our own checks and the IR maps take
+about 16 minutes more (stage times in `runs/vt_repair.rst`).
 
 Closed:
 - The full RTL at TABLE_DEPTH 24, frozen at commit 447d46d, the twelve bench
@@ -86,14 +90,18 @@ Closed:
 - Post-route ECO with buffers (`flow/eco.tcl`): on the first route's
   extraction it adds port buffers, splits clock leaf nets over the slew
   bound, repairs slew, setup and hold, legalises only the new and changed
-  cells and routes the block again from its guides; a swap-only stage
-  (`flow/eco_swap.tcl`, `flow/eco_apply.tcl`) then times the second route on
-  its own extraction. A trial showed that the router, in a session of its
-  own, reworks the whole die even when only two nets changed, so the block
-  is routed again in full.
-- Setup met at SS in every mode; slew misses down from 671 pins to 13; the
-  `scan_in[15]` port buffer; clock-pin slew at typical down from 65.2 to
-  51.3 ps, so sign-off `clocks` passes.
+  cells and routes the block again from its guides. A trial showed that the
+  router, in a session of its own, reworks the whole die even when only two
+  nets changed, so the block is routed again in full.
+- The swap stage (`flow/eco_swap.tcl`, `flow/vt_fix.tcl`,
+  `flow/eco_apply.tcl`) times the second route on its own extraction at SS,
+  TT and FF and repairs setup, slew and hold by threshold voltage swaps
+  alone, which keep every wire: 33 cells, 14 of them clock cells on the
+  capture registers' own branches of the tree.
+- Timing: setup met at SS in every mode (+3.2 ps), hold met at FF and TT in
+  every mode (+2.4 ps at FF), no pin over the slew or capacitance limit,
+  every input behind a port buffer, and clock-pin slew at typical under
+  60 ps, so sign-off's slack, electrical and clocks checks pass.
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
   (`runs/grid_top_layers.rst`), and the current through each bump
   (`make bump-currents`, which checks that each rail's sources add up to its
@@ -103,42 +111,38 @@ Closed:
   run of its own), netlists, SPEF and the SDC of each mode; the LEF and
   Liberty are committed under `views/` and held to the build by sign-off
   `rebuilt`.
-- In the whole `signoff run`: lock, rebuilt, size, placement, structure, design, grid, bench, macros, coverage, equiv, crossings, gatesim, lvs, parasitics, power, corners, drc, mutants, rtl, ir, routing, exceptions, clocks, constrained and sdc.
+- In the whole `signoff run`: lock, rebuilt, size, placement, structure, design, grid, macros, bench, coverage, equiv, crossings, lvs, parasitics, electrical, slack, corners, power, gatesim, drc, mutants, ir, rtl, routing, exceptions, clocks, constrained and sdc.
 - Our own checks on the final database: scan shift through all
   sixteen chains, the four-state run on RTL and on the final netlist, the
-  cell report (78,606 logic cells, SLVT 6.4%, utilisation 61.1%), the clock
+  cell report (78,606 logic cells, SLVT 6.5%, utilisation 61.1%), the clock
   report at SS, TT and FF, the abstract check (2,546 ports within 1.0 ps at
-  each corner), the LEF pin check (2,550 pins) and the bump currents (47.88
+  each corner), the LEF pin check (2,550 pins) and the bump currents (47.89
   mA on each rail against 47.86 mA), each shown failing on a spoiled input.
   The cell report's densest 10 um bin is 100.0% at (122, 163) um.
-- CI (`.ci/run`) passed in 27.9 minutes on a clean checkout of commit
-  04c020f; the later commits change the back-end flow after placement,
-  `views/`, docs, `runs/` and report targets, which CI does not run.
+- CI (`.ci/run`): CIFIGURE
 
-Open, each with its figure in `signoff/pending`:
-- Hold: -7.1 ps at FF on 10 endpoints after the second route, which took up
-  to 15 ps of the 8 ps margin that the ECO kept; several of them capture on
-  the clock leaf nets that the ECO split. Another buffered round costs
-  another whole route.
-- Slew: 13 pins over 320 ps (worst 346 ps), on nets from a flop's inverter
-  to an output port buffer, which the second route made longer than the
-  ECO's estimate.
+Open, with its figure in `signoff/pending`:
 - Power-virus lookups, 2.6 a cycle against 3.8: the hold queue ties the load
-  window to 4 vectors a stream, and the RTL is frozen.
+  window to 4 vectors a stream, and the RTL is frozen. Reaching the goal
+  needs an RTL change and the whole flow again.
 
 Open, not in `signoff/pending`:
-- The clean flow takes about 7 h 10 min, over the six hours aimed at; the
+- The clean flow takes about 7 h 25 min, over the six hours aimed at; the
   first route only feeds the ECO's extraction and could stop earlier, which
   has not been tried.
-- Flop skew at SS rose from 148.7 to 193.6 ps with the clock splits; which
-  registers set the new maximum was not traced.
+- The ECO stage (`flow/eco.tcl`) reads the SDC before the first route's
+  parasitics, so its port budgets count from a register chosen on unwired
+  timing; the swap and finish stages now read them in sign-off's order.
+  Changing the ECO stage reruns it and its route, which has not been done.
+- Flop skew at SS is 192.8 ps (sign-off `clocks` figure): the latest
+  registers sit behind both the clock tree stage's and the ECO's split of
+  the same leaf nets (`runs/vt_repair.rst`).
 - 2,329 hold buffers on input paths (`make input-hold-report`, route_sixth):
   the registers that capture the store data, descriptor and fill bus inputs
   are clocked up to 50 ps after the mean arrival that the input delays count
   from. Clocking them early in the tree was not tried.
 - Global route skips repair_timing's last-gasp pass, which crashed on this
   machine.
-- CI takes about 28 minutes, over the 20 aimed at.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
 
 ## RTL freeze
@@ -188,8 +192,8 @@ models need Debian's `rumur` package.
 | `make place` | floorplan, scan flop swap, taps, power grid and placement |
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and detailed route |
-| `make eco`, `make swap`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps on its own extraction, then fill, GDS and the final netlist |
-| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `route_seventh`) |
+| `make eco`, `make swap`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, then fill, GDS and the final netlist |
+| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `vt_repair`) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
 | `make ir-maps`, `make bump-currents` | the IR map of each rail and the current through each bump, from the sign-off run (`make bump-currents-bad` shows the balance check failing) |
