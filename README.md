@@ -119,7 +119,12 @@ Closed:
   each corner), the LEF pin check (2,550 pins) and the bump currents (47.89
   mA on each rail against 47.86 mA), each shown failing on a spoiled input.
   The cell report's densest 10 um bin is 100.0% at (122, 163) um.
-- CI (`.ci/run`): CIFIGURE
+- CI (`.ci/run`) passed in 20.6 minutes on a clean checkout of commit
+  a7d8651 with an empty HOME (exit status 0; its test half gave SIGNOFF
+  PARTIAL with 4 checks passed, and its flow half passed placement,
+  exceptions, constrained and sdc). Its flow half now takes 14 threads once
+  the test half is done, which took global placement from 10.5 to 8.9
+  minutes; it was 27.9 minutes before.
 
 Open, with its figure in `signoff/pending`:
 - Power-virus lookups, 2.6 a cycle against 3.8: the hold queue ties the load
