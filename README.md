@@ -129,7 +129,9 @@ Closed:
 Open, with its figure in `signoff/pending`:
 - Power-virus lookups, 2.6 a cycle against 3.8: the hold queue ties the load
   window to 4 vectors a stream, and the RTL is frozen. Reaching the goal
-  needs an RTL change and the whole flow again.
+  needs an RTL change and the whole flow again. A bench trial with the window
+  widened to 8 alone gave 2.79 and tripped the hold and load queues' own
+  assertions, which are sized to the window (`runs/lookup_window_trial.rst`).
 
 Open, not in `signoff/pending`:
 - The clean flow takes about 7 h 25 min, over the six hours aimed at; the
