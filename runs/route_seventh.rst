@@ -1,6 +1,9 @@
 Buffered ECO on the extracted route, routed again
 =================================================
 
+The hold and slew misses that this run left are repaired by threshold
+voltage swaps on the same route in run `vt_repair <vt_repair.rst>`_.
+
 This run starts from route_sixth's routed database (``9_route.odb``, made
 by make at commits e547615 and later, kept in the build folder) and was
 made by ``make eco NUM_THREADS=14`` at commit 18f1fbd, then ``make swap``,
