@@ -164,8 +164,10 @@ stage's own figures (setup +3.19 ps at SS, hold +2.43 ps at FF and
 
 Stage times: swap stage 7 min 30 s (06:30 to 06:38, 14 threads), finish
 7 min, views 4 min 30 s, the whole ``signoff run`` 54 min. From an empty
-build folder the flow now takes about 7 h 25 min, over the six hours aimed
-at.
+build folder the flow now takes about 7 h 30 min (route_sixth's stages to
+its first route and extraction, 3 h 17 min; route_seventh's ECO and second
+route, 2 h 57 min, and second extraction, 5 min; then the stages above),
+over the six hours aimed at.
 
 Our own checks on the final database, after the sign-off run (``make
 signoff`` runs them, 07:44 to 08:00 with the IR maps), all pass and each

@@ -33,8 +33,8 @@ parasitics extracted from the routed layout, with setup at the slow corner
 macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
 come from the same run, and its main figures are in `runs/signoff.csv`. The
 design is not signed off: the verdict is SIGNOFF OPEN, with 28 checks passed
-and none failed. Only goals misses, on the power virus's lookup rate, with
-its row in `signoff/pending`.
+and none failed. Only the goals check misses, on the power virus's lookup
+rate, with its row in `signoff/pending`.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -71,10 +71,11 @@ The design is not signed off. Release 1.0 has not been declared: the power
 virus's lookup rate misses its goal, and that needs an RTL change. The flow
 runs from an empty build folder to a clean routed database, GDS, the views
 and a whole `signoff run`; with the buffered ECO and its second route that
-is about 7 h 25 min on this machine (route_sixth's 4 h 5 min, plus 2 h 57 min
-for the ECO and its route on 14 threads, 5 min for the second extraction and
-7 min 30 s for the swap stage, whose slew and hold repair times all three
-corners, and a sign-off run of 54 min), over the six hours aimed at. Our own checks and the IR maps take
+is about 7 h 30 min on this machine: route_sixth's stages up to its detailed
+route (3 h 12 min) and extraction (5 min), the ECO and its route (2 h 57 min
+on 14 threads), the second extraction (5 min), the swap stage (7 min 30 s),
+finish (7 min), views (4 min 30 s) and the whole `signoff run` (54 min).
+That is over the six hours aimed at. Our own checks and the IR maps take
 about 16 minutes more (stage times in `runs/vt_repair.rst`).
 
 Closed:
@@ -134,7 +135,7 @@ Open, with its figure in `signoff/pending`:
   assertions, which are sized to the window (`runs/lookup_window_trial.rst`).
 
 Open, not in `signoff/pending`:
-- The clean flow takes about 7 h 25 min, over the six hours aimed at; the
+- The clean flow takes about 7 h 30 min, over the six hours aimed at; the
   first route only feeds the ECO's extraction and could stop earlier, which
   has not been tried.
 - The ECO stage (`flow/eco.tcl`) reads the SDC before the first route's
