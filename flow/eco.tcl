@@ -22,10 +22,18 @@ foreach corner {slow fast} {
   }
 }
 read_db $::build_dir/9_route.odb
-set ::clock_tree_built 1
-read_sdc $::sdc_file
 file mkdir $::report_dir
 set reports $::report_dir
+
+# Parasitics of the routed wires, from the extraction stage. The kit has one
+# set of extraction rules, so both corners read the same SPEF. They are read
+# ahead of the SDC, as sign-off reads them, since the SDC's port budgets
+# count from the register nearest the mean clock arrival on this timing.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build_dir/9_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::sdc_file
 
 source $::rc_tcl
 set_dont_use $::dont_use_cells
@@ -36,11 +44,6 @@ proc print_slack {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Parasitics of the routed wires, from the extraction stage. The kit has one
-# set of extraction rules, so both corners read the same SPEF.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::build_dir/9_route.spef
-}
 print_slack "routed"
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_route_hold.rpt
@@ -253,9 +256,9 @@ global_connect
 # than the first route's), and logged errors (DRT-1231) on pins of untouched
 # nets that the old wires left without an access point; the trial was stopped
 # at half of that iteration. So every signal and clock wire is taken up and
-# the block is routed again from its guides, with the schedule of the routing
-# stage (flow/detail_route.tcl); the untouched nets keep the guides that
-# their first route followed.
+# the block is routed again from its guides, with the router's own schedule
+# to iteration 40 as run route_sixth's first route had it; the untouched
+# nets keep the guides that their first route followed.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {

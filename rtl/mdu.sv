@@ -153,6 +153,8 @@ module mdu
   logic [LOAD_PORTS-1:0]                          park;
   logic [LOAD_PORTS-1:0]                          park_woken;
   logic [LOAD_PORTS-1:0]                          memory_room;
+  logic [LOAD_PORTS-1:0][SHARE_BITS-1:0]          memory_queued;
+  logic [LOAD_PORTS-1:0][SHARE_BITS-1:0]          hold_parked;
   logic [LOAD_PORTS-1:0]                          memory_push;
   logic [LOAD_PORTS-1:0][LINE_BITS-1:0]           memory_line;
   logic [LOAD_PORTS-1:0][MASK_BITS-1:0]           memory_mask;
@@ -469,6 +471,7 @@ module mdu
     .replay_line          (replay_line),
     .replay_mask          (replay_mask),
     .replay_seq           (replay_seq),
+    .replay_parked        (hold_parked),
     .pick_valid           (pick_valid),
     .pick_line            (pick_line),
     .pick_mask            (pick_mask),
@@ -477,6 +480,7 @@ module mdu
     .park                 (park),
     .park_woken           (park_woken),
     .memory_room          (memory_room),
+    .memory_queued        (memory_queued),
     .memory_push          (memory_push),
     .memory_line          (memory_line),
     .memory_mask          (memory_mask),
@@ -516,6 +520,7 @@ module mdu
     .replay_line      (replay_line),
     .replay_mask      (replay_mask),
     .replay_seq       (replay_seq),
+    .parked           (hold_parked),
     .empty            (hold_empty)
   );
 
@@ -575,6 +580,7 @@ module mdu
     .load_mask          (memory_mask),
     .load_seq           (memory_seq),
     .load_room          (memory_room),
+    .load_queued        (memory_queued),
     .mem_load_valid     (mem_load_valid),
     .mem_load_ready     (mem_load_ready),
     .mem_load_line      (mem_load_line),

@@ -26,6 +26,7 @@ module mdu_hold
   output logic [LOAD_PORTS-1:0][LINE_BITS-1:0] replay_line,
   output logic [LOAD_PORTS-1:0][MASK_BITS-1:0] replay_mask,
   output logic [LOAD_PORTS-1:0][SEQ_BITS-1:0]  replay_seq,
+  output logic [LOAD_PORTS-1:0][SHARE_BITS-1:0] parked,
 
   output logic                                 empty
 );
@@ -132,9 +133,17 @@ module mdu_hold
     assign replay_seq[port] = chosen_seq;
 
     assign replay_valid[port] = |ready;
+
+    always_comb begin
+      parked[port] = '0;
+      for (int entry = 0; entry < HOLD_PER_PORT; entry++) begin
+        parked[port] = parked[port] + SHARE_BITS'(valid[entry]);
+      end
+    end
     assign entry_valid[port*HOLD_PER_PORT +: HOLD_PER_PORT] = valid;
 
-    // The load window keeps at most four loads of a port in flight, so a park always finds room.
+    // The lookup port admits a new load only while fewer than HOLD_PER_PORT of its loads are in
+    // its pipeline, parked or queued for memory, so a park always finds room.
     always @(posedge clk) begin
       if (rst_n && reset_pin_n) begin
         assert (!park[port] || (|free));

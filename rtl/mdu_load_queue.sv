@@ -14,6 +14,7 @@ module mdu_load_queue
   input  logic [MASK_BITS-1:0]           push_mask,
   input  logic [SEQ_BITS-1:0]            push_seq,
   output logic                           room,
+  output logic [SHARE_BITS-1:0]          queued,
 
   output logic                           mem_valid,
   input  logic                           mem_ready,
@@ -50,6 +51,7 @@ module mdu_load_queue
 
   assign incoming = {push_line, push_mask, push_seq};
   assign oldest = buffer[read_pointer];
+  assign queued = SHARE_BITS'(mem_valid) + SHARE_BITS'(stored);
   assign room = (32'(mem_valid) + 32'(stored)) < (SKID + 1);
 
   // port handshake

@@ -1,8 +1,9 @@
 // Lookup pipeline of one load port. A replay from the hold queue, or else a new vector that is
-// inside the load window and has no older store left in an overlapping store agen, enters the
-// lookup register. The next cycle compares it with every table entry, and the cycle after that
-// picks the youngest older hit and sends the load to memory, to the forward port or into the
-// hold queue. Nothing in these three stages waits, since every load of the port owns a hold entry.
+// inside the load window, inside the port's hold share and has no older store left in an
+// overlapping store agen, enters the lookup register. The next cycle compares it with every
+// table entry, and the cycle after that picks the youngest older hit and sends the load to
+// memory, to the forward port or into the hold queue. Nothing in these three stages waits,
+// since the share leaves every load of the port a hold entry and a place in its memory queue.
 module mdu_lookup
   import mdu_pkg::*;
 #(
@@ -29,6 +30,8 @@ module mdu_lookup
   input  logic [STORE_PORTS-1:0]                store_done,
 
   input  logic                                  replay_valid,
+  input  logic [SHARE_BITS-1:0]                 parked,
+  input  logic [SHARE_BITS-1:0]                 queued,
   input  logic [LINE_BITS-1:0]                  replay_line,
   input  logic [MASK_BITS-1:0]                  replay_mask,
   input  logic [SEQ_BITS-1:0]                   replay_seq,
@@ -87,6 +90,8 @@ module mdu_lookup
   logic [LOAD_WINDOW-1:0]           window_sent;
   logic [SEQ_BITS-1:0]              window_offset;
   logic                             in_window;
+  logic [SHARE_BITS:0]              share_used;
+  logic                             in_share;
   logic                             admit;
   logic                             enter;
   logic [MASK_BITS-1:0]             enter_mask;
@@ -130,12 +135,22 @@ module mdu_lookup
     assign store_passed[store] = !overlap[store] || store_done[store] || (store_valid[store] && !enter_lead[SEQ_BITS-1]);
   end
 
+  // hold share
+  // A load holds a place in its port's share from admission until the forward port or the
+  // memory port takes it. A replay only moves a load from the hold queue back into the
+  // pipeline, so it needs no check. The count reads registered state alone, which keeps
+  // mem_loadk_ready off this path, and a port that sends a vector a cycle still has only
+  // three loads in the share when the next one asks.
+  assign share_used = (SHARE_BITS + 1)'(lookup_valid) + (SHARE_BITS + 1)'(pick_valid)
+                    + (SHARE_BITS + 1)'(parked) + (SHARE_BITS + 1)'(queued);
+  assign in_share = share_used < (SHARE_BITS + 1)'(HOLD_PER_PORT);
+
   // admission, replays first
   assign window_offset = vector_seq - window_base;
   assign in_window = window_offset < SEQ_BITS'(LOAD_WINDOW);
-  assign admit = !bypass && !replay_valid && vector_valid && (&store_clear) && in_window;
+  assign admit = !bypass && !replay_valid && vector_valid && (&store_clear) && in_window && in_share;
   assign enter = replay_valid || admit;
-  assign vector_ready = bypass ? memory_room : (!replay_valid && (&store_clear) && in_window);
+  assign vector_ready = bypass ? memory_room : (!replay_valid && (&store_clear) && in_window && in_share);
 
   // lookup register
   assign enter_mask = replay_valid ? replay_mask : vector_mask;
@@ -295,6 +310,7 @@ module mdu_lookup
   always @(posedge clk) begin
     if (rst_n && reset_pin_n) begin
       assert (!enter || enter_contiguous);
+      assert (share_used <= (SHARE_BITS + 1)'(HOLD_PER_PORT));
     end
   end
 

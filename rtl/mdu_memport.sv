@@ -16,6 +16,7 @@ module mdu_memport
   input  logic [LOAD_PORTS-1:0][MASK_BITS-1:0]           load_mask,
   input  logic [LOAD_PORTS-1:0][SEQ_BITS-1:0]            load_seq,
   output logic [LOAD_PORTS-1:0]                          load_room,
+  output logic [LOAD_PORTS-1:0][SHARE_BITS-1:0]          load_queued,
 
   output logic [LOAD_PORTS-1:0]                          mem_load_valid,
   input  logic [LOAD_PORTS-1:0]                          mem_load_ready,
@@ -72,6 +73,7 @@ module mdu_memport
       .push_mask     (load_mask[port]),
       .push_seq      (load_seq[port]),
       .room          (load_room[port]),
+      .queued        (load_queued[port]),
       .mem_valid     (mem_load_valid[port]),
       .mem_ready     (mem_load_ready[port]),
       .mem_line      (mem_load_line[port]),

@@ -12,9 +12,10 @@ package mdu_pkg;
   localparam int SLOT_BITS = 6;
   localparam int HOLD_PER_PORT = 4;
   localparam int HOLD_ENTRIES = HOLD_PER_PORT * LOAD_PORTS;
-  localparam int FWD_CREDITS = 4;
-  localparam int LOAD_WINDOW = 4;
-  localparam int VERSION = 1;
+  localparam int SHARE_BITS = $clog2(HOLD_PER_PORT + 1);
+  localparam int FWD_CREDITS = 8;
+  localparam int LOAD_WINDOW = 8;
+  localparam int VERSION = 2;
 
   // one stream's descriptor, as kept for the running kernel
   typedef struct packed {

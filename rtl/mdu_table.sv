@@ -49,6 +49,7 @@ module mdu_table
   input  logic [LOAD_PORTS-1:0][LINE_BITS-1:0]           replay_line,
   input  logic [LOAD_PORTS-1:0][MASK_BITS-1:0]           replay_mask,
   input  logic [LOAD_PORTS-1:0][SEQ_BITS-1:0]            replay_seq,
+  input  logic [LOAD_PORTS-1:0][SHARE_BITS-1:0]          replay_parked,
 
   output logic [LOAD_PORTS-1:0]                          pick_valid,
   output logic [LOAD_PORTS-1:0][LINE_BITS-1:0]           pick_line,
@@ -59,6 +60,7 @@ module mdu_table
   output logic [LOAD_PORTS-1:0]                          park_woken,
 
   input  logic [LOAD_PORTS-1:0]                          memory_room,
+  input  logic [LOAD_PORTS-1:0][SHARE_BITS-1:0]          memory_queued,
   output logic [LOAD_PORTS-1:0]                          memory_push,
   output logic [LOAD_PORTS-1:0][LINE_BITS-1:0]           memory_line,
   output logic [LOAD_PORTS-1:0][MASK_BITS-1:0]           memory_mask,
@@ -359,6 +361,8 @@ module mdu_table
       .replay_line           (replay_line[port]),
       .replay_mask           (replay_mask[port]),
       .replay_seq            (replay_seq[port]),
+      .parked                (replay_parked[port]),
+      .queued                (memory_queued[port]),
       .lookup_valid          (lookup_valid[port]),
       .lookup_line           (lookup_line[port]),
       .lookup_seq            (lookup_seq[port]),
