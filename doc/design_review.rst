@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reading it against the
-requirements and working concrete cases through it. Each fault found is kept
+The plan was reviewed twice before design work, and once more when rule 6
+changed, by reading it against the requirements and working concrete cases through it. Each fault found is kept
 here with its failing case, its severity, the fix now in the specification,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of ``signoff run``.
@@ -138,3 +138,84 @@ Second review
      - The address phase is captured outside the synchronised reset and its
        data phase waits until the reset ends.
      - ``resets``
+
+Review of the hold share
+------------------------
+
+The power virus reached only 2.6 lookups a cycle because a window of four
+vectors held every table-using stream to four vectors in five cycles. Rule 6
+now admits a load within a hold share of four loads a port (lookup and pick
+registers, hold entries and the ``mem_loadk`` queue) and a window of eight,
+with eight forward credits. This change was reviewed the same way, against
+the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Read with ``mem_loadk_ready`` seen one cycle after the pin, a stream
+       sending to memory has four loads in its share at every admission
+       (one on the pins, one each in pick, compare and lookup), so it still
+       runs at four vectors in five cycles.
+     - serious
+     - None needed in the design, whose share is counted from registers at
+       the start of a cycle and drops at the edge after ``mem_loadk``
+       accepts. The specification now states that timing and counts the
+       three loads a full-rate stream holds.
+     - ``power_virus`` (1.000 lookups a cycle on each port)
+   * - 17
+     - The interface counted a forwarded load until ``fwd_valid``, which
+       would hold a forwarding stream to 0.8 a cycle, while the
+       specification counted it only to the pick stage.
+     - moderate
+     - One wording in both documents: a load leaves the share at the edge
+       after the forward stage takes it from the pick stage.
+     - ``power_virus`` (1.000 forwards a cycle from one stream)
+   * - 18
+     - The consumer's 16 buffers can hold vectors 0 to 7 from memory and
+       forwards 8 to 10 and 14 to 18 while load 11 is parked, a span of 19
+       sequence numbers, so a ring indexed by the sequence number's low bits
+       overwrites vectors 0 to 2.
+     - moderate
+     - The interface specification requires each buffer to be tagged with
+       its sequence number (a ring would need 32 positions).
+     - ``window`` and ``random`` (the consumer model holds at most 16
+       vectors a stream, tagged)
+   * - 19
+     - The reset sections still said that the unit starts again with four
+       credits.
+     - moderate
+     - Both now give ``FWD_CREDITS`` (8).
+     - ``resets`` (a fabric holding all eight forwards across a core reset)
+   * - 20
+     - The power-virus section still described two store streams at half a
+       vector a cycle and called the lookup goal out of reach.
+     - moderate
+     - Rewritten for one store stream at a line a cycle, one forwarding
+       load stream and three that find younger stores.
+     - ``power_virus``
+   * - 21
+     - The interface promised a forward never more than seven cycles after
+       the lookup register, but with four streams contending round robin
+       grants the last one two cycles later, and a stream without a credit
+       waits until one returns.
+     - moderate
+     - The bound is stated for a stream that holds a credit and meets no
+       contention, which is what the requirements ask.
+     - Specification text. The six cycles without contention rest on the
+       RTL assertion in ``mdu_forward`` that every cycle with a request
+       grants one.
+   * - 22
+     - With fewer credits than the window, the oldest unsent load can be
+       parked while every younger load of the window has been forwarded and
+       holds a credit.
+     - serious
+     - ``FWD_CREDITS`` must be at least ``LOAD_WINDOW``, both eight.
+     - Murphi message and pipeline models (deadlock with three window places
+       and two credits)

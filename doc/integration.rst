@@ -69,7 +69,7 @@ bypassed and the pins reset their domains directly.
 The engine's merge state and forward buffers, the fabric's stream buffers
 and the memory port's queues for this unit must be reset together with
 ``core_rst_n`` and leave reset no later than the unit. The unit starts again
-with four credits a stream, so a consumer that kept forwarded vectors across
+with ``FWD_CREDITS`` (8) credits a stream, so a consumer that kept forwarded vectors across
 the reset would be overrun.
 
 Port timing
@@ -157,16 +157,16 @@ vectors sent on ``mem_loadk``, and from the unit, for forwarded vectors on
 ``fwd_*``. The engine merges them by stream and sequence number.
 
 The forward port has no ready, so the engine must take every forwarded
-vector. Each load stream holds ``FWD_CREDITS`` (4) credits after a core
+vector. Each load stream holds ``FWD_CREDITS`` (8) credits after a core
 reset. The engine returns one credit with a one-cycle pulse on
 ``fwd_credit[k]`` when the fabric takes a forwarded vector of stream k. A
-pulse that would raise the count above 4 is ignored and sets
+pulse that would raise the count above 8 is ignored and sets
 ``STATUS.credit_error``, and pulses during a core reset are ignored.
 
 On ``mem_loadk`` the engine must take every vector whose sequence number is
-less than ``LOAD_WINDOW`` (4) above its own oldest vector that the fabric has
+less than ``LOAD_WINDOW`` (8) above its own oldest vector that the fabric has
 not taken, and it may hold the ready low for any other. That takes
-``LOAD_WINDOW`` + ``FWD_CREDITS`` = 8 vector buffers for each load stream. A
+``LOAD_WINDOW`` + ``FWD_CREDITS`` = 16 vector buffers (512 bytes) for each load stream. A
 smaller buffer can deadlock, as the Murphi message model shows with a
 consumer that holds three vectors of one stream and takes nothing more.
 

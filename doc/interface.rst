@@ -293,7 +293,7 @@ Forward port and credits
 
 A forwarded vector appears on ``fwd_*`` for one cycle with ``fwd_valid`` high.
 The port has no ready. Each load stream has a credit count that starts at
-``FWD_CREDITS`` (4) when the core leaves reset. A vector of stream k is sent
+``FWD_CREDITS`` (8) when the core leaves reset. A vector of stream k is sent
 only while stream k holds a credit, and sending it takes one. A one-cycle
 pulse on ``fwd_credit[k]`` returns one. A pulse that would raise the count
 above ``FWD_CREDITS`` is ignored and sets ``STATUS.credit_error``. Pulses
@@ -302,7 +302,13 @@ during a core reset are ignored.
 A load vector is sent either on ``fwd`` or on ``mem_loadk``, so the consumer
 merges two return paths back into sequence order. Each load stream admits a
 vector into its lookup pipeline only while its sequence number is less than
-``LOAD_WINDOW`` (4) above that of the stream's oldest vector not yet sent.
+``LOAD_WINDOW`` (8) above that of the stream's oldest vector not yet sent.
+It also admits a vector only while fewer than four of its port's loads are
+held in the lookup and pick registers, the hold queue and the ``mem_loadk``
+queue (port register and skid entries), counted at the start of the cycle.
+A load leaves that count at the clock edge after the forward port takes it
+from the pick stage or ``mem_loadk`` accepts it. Neither bound stops a stream
+that sends a vector a cycle on either path.
 
 The consumer's side of the window counts from its own oldest vector that the
 fabric has not yet taken, which can lag the unit's oldest unsent vector. The
@@ -310,9 +316,14 @@ consumer must take every forwarded vector, and returns its credit when the
 fabric takes that vector. On ``mem_loadk`` it must take every vector whose
 sequence number is less than ``LOAD_WINDOW`` above its own oldest untaken
 vector, and it may hold ``mem_loadk_ready`` low for any other. It therefore
-needs ``LOAD_WINDOW`` + ``FWD_CREDITS`` (8) vector buffers a stream. With that
+needs ``LOAD_WINDOW`` + ``FWD_CREDITS`` (16) vector buffers a stream. With that
 buffer, younger forwards can never hold the credits that the oldest vector
-needs. A bypassing stream sends its vectors in order and is not limited by
+needs. The vectors held at one time can span more than 16 sequence numbers
+(a parked load and the memory queue behind it leave gaps), so each buffer
+must be tagged with its vector's sequence number. A ring indexed by the low
+bits of the sequence number would need 32 positions. ``FWD_CREDITS`` must be
+at least ``LOAD_WINDOW``, because the oldest unsent load can be parked while
+every younger load of the window has been forwarded and holds a credit. A bypassing stream sends its vectors in order and is not limited by
 the window.
 
 Memory ports
@@ -343,8 +354,9 @@ that entry's mask covers every byte of the load and its data is present, the
 load is forwarded from it (unless ``CTRL.forward`` is clear). Otherwise the
 load is parked in the hold queue on that entry and replays its lookup when the
 entry's data arrives or when the entry drains. From the lookup register to
-``fwd_valid`` takes six core cycles without contention, and never more than
-seven.
+``fwd_valid`` takes six core cycles when the stream holds a credit and no
+other stream contends for the forward port. With four streams contending it
+can take nine, and a stream without a credit waits until one returns.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -430,7 +442,7 @@ says. There are no wait states, except while the fabric side is in reset.
      - ``CONFIG``
      - RO
      - bits 7:0 ``TABLE_DEPTH``, 15:8 hold entries (16), 23:16
-       ``FWD_CREDITS``, 31:24 version (1)
+       ``FWD_CREDITS``, 31:24 version (2)
    * - 0x10
      - ``DESC_ERRORS``
      - RO
@@ -494,8 +506,8 @@ reset, so the neighbour's bus keeps flowing through a core reset.
 The consumer's forward buffers and credit logic, its merge state, the
 fabric's stream buffers and the memory port's queues for this unit must be
 reset with ``core_rst_n`` and must leave reset no later than the unit. A
-consumer that kept four vectors across the reset would be overrun, because
-the unit starts again with four credits.
+consumer that kept vectors across the reset would be overrun, because the
+unit starts again with ``FWD_CREDITS`` (8) credits a stream.
 
 A fabric reset alone restores the registers' reset values, and the core takes
 them up through the handshake, so that the core ends up with the defaults too.

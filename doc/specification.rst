@@ -97,21 +97,43 @@ The hardware keeps these rules:
 5. A parked load replays when its store's data arrives or the store drains.
    A wake-up that happens while the load is still between its compare and its
    park is kept, so it is never lost.
-6. A load of a stream that uses the table is admitted only while its sequence
-   number is less than four (``LOAD_WINDOW``) above that of its stream's
-   oldest vector not yet sent. At most four loads of a port are unsent, so its
-   four hold entries always suffice and the oldest waiting load always holds
-   one. A replay goes ahead of a new load. The consumer buffers the four
-   vectors of the window, so younger forwards can never take the credits that
-   the oldest load needs.
+6. A load of a stream that uses the table is admitted only while fewer
+   than four (``HOLD_PER_PORT``) loads of its port are in the lookup and pick
+   stages, parked in the hold queue or waiting in its memory queue (the hold
+   share), and only while its sequence number is less than eight
+   (``LOAD_WINDOW``) above that of its stream's oldest vector not yet sent.
+   The share leaves every load that must park a hold entry and every load
+   bound for memory a place in its queue, so the oldest waiting load always
+   holds an entry. A replay goes ahead of a new load. The consumer buffers
+   the window and the credits, so younger forwards can never take the
+   credits that the oldest load needs.
 7. The memory port orders a load accepted after a store behind that store.
    This is an integration requirement.
 
-Rule 6 replaces the plan's count of parked and in-pipeline loads. With that
-count alone, four younger loads that were already forwarded could hold every
-credit of their stream while the oldest load was parked, and the consumer,
-which delivers in order, would never return a credit. The window bounds what
-is sent, not only what is waiting.
+Rule 6 keeps the plan's count of parked and in-pipeline loads, extended to
+the memory queue, and adds the window. With the count alone, four younger
+loads that were already forwarded could hold every credit of their stream
+while the oldest load was parked, and the consumer, which delivers in order,
+would never return a credit. The window bounds what is sent, not only what
+is waiting.
+
+The sizes are set by the throughput of one stream. The share is counted from
+registers at the start of a cycle: the lookup and pick registers, the port's
+hold entries and its ``mem_loadk`` queue. A load leaves it at the clock edge
+after ``mem_loadk`` accepts it or the forward stage takes it, because
+``mem_loadk_ready`` goes only into the queue's own registers. A stream that
+sends a vector a cycle to memory therefore has three loads in its share when
+the next one asks (one in each of the lookup and pick registers, and one in
+the port register being accepted). A load holds its place in the window for
+five cycles when it goes to memory and six when it is forwarded, counted from
+the cycle it enters the lookup register, so a window of eight never stops a
+stream at one vector a cycle. A forward's credit comes back at the earliest
+five cycles after its pick (the read, the port register, the consumer's pulse
+and the pulse's own register), so one stream forwards a vector a cycle only
+with more than five credits, and ``FWD_CREDITS`` is eight. ``FWD_CREDITS``
+must also be at least ``LOAD_WINDOW``, since the oldest unsent load can be
+parked while every younger load in its window holds a credit, which the
+Murphi models show as a deadlock with fewer credits.
 
 Units
 -----
@@ -405,32 +427,53 @@ Power-virus run
 ~~~~~~~~~~~~~~~
 
 The power-virus run (``+test=power_virus``) is the workload for power and IR
-analysis. It keeps the table nearly full while one store vector is inserted,
-one drains and one is forwarded every core cycle, and the fill bus toggles at
-50%.
+analysis. In every core cycle of its steady window all four load ports look
+up against a full table, one store vector is inserted, one drains and one is
+forwarded, and the fill bus toggles at 50%.
 
-Two store streams write the two 4-byte words of every 8-byte slot, one
-element a vector, so that together they insert one vector a cycle. Loads 0
-and 1 read the words that the stores of ten firings earlier wrote, and every
-one of their vectors is forwarded. The fabric model sends each store beat 11
-cycles after it has taken the loads of that firing, which the fabric is free
-to do. A store then gets its data a few cycles before it drains, just as the
-loads of ten firings later look it up, and the table holds about 23 of its 24
-entries. The bench derives both numbers from the table depth, and they give
-the same rates at 32 and 48 entries. Loads 2 and 3 read a region of their
-own and may overlap no store, so the run clears ``CTRL.bypass`` to send them
-through the table, where every entry compares them and none can hit.
+One store stream writes a whole 32-byte line a vector (8-byte elements,
+stride 8), so it inserts one vector a cycle. The four load streams have the
+same width, size and stride, and offsets equal to the store's modulo 32, so
+all five streams pack alike and give the same sequence number to the same
+elements. Load 0 reads the line that the store wrote eleven vectors earlier,
+so every vector it sends after the first eleven is forwarded. Loads 1, 2 and
+3 read the lines that the store writes two, four and six vectors later. Those
+stores are younger, so the loads find their lines in the table without a hit
+and go to memory. No load parks.
+
+The fabric model sends each store beat four cycles after it has taken the
+loads of that vector, and the store drains a few cycles after its data
+arrives. Load 0 must look the store up in between, or it parks if it comes
+too early and goes to memory if it comes too late. Distances of 10 to 12
+vectors all forward at 24, 32 and 48 entries, and the run uses 11. Memory
+returns load data after one cycle, and apart from the start-up stall below
+every ready is high.
+
+At the start of the kernel the memory ports hold their ready low for
+``TABLE_DEPTH`` cycles once every load port has a vector waiting. The store
+stream fills the table in the meantime. It keeps that lead afterwards,
+because from then on every stream moves one vector a cycle, so the lines of
+loads 1 to 3 are already in the table when they are looked up. The table
+then holds 23 of its 24 entries. That is the most it can hold at one insert
+a cycle, since the watermark compares the count before that cycle's drain
+is taken off. Only the start-up stall depends on the depth, and the run
+gives the same rates at 32 and 48 entries.
 
 The run prints each rate over its steady window as a ``FIGURE`` line, and
-sign-off holds them against the locked goals.
-Lookups are counted as the vectors of table-using streams that are sent on
-``mem_loadk`` or ``fwd``, which is exact when nothing parks, and the run
-parks no load. Drains are ``mem_store`` handshakes and forwards are
-``fwd_valid`` cycles. Inserts are the drains plus the growth of the table
-occupancy over the window. The occupancy is ``STORE_INSERT`` minus
-``STORE_DRAIN`` from one snapshot, which reads about two entries low at one
-insert a cycle because the insert counter trails the table by a few cycles
-more than the drain counter.
+sign-off holds them against the locked goals. The steady window runs from a
+fifth to nine tenths of the store beats. Lookups are counted as the vectors
+of table-using streams that are sent on ``mem_loadk`` or ``fwd``, which is
+exact when nothing parks, and the run fails if a load parks. Drains are
+``mem_store`` handshakes and forwards are ``fwd_valid`` cycles. Inserts are
+the drains plus the growth of the table occupancy over the window. The
+occupancy is ``STORE_INSERT`` minus ``STORE_DRAIN`` from one snapshot. It
+reads two entries low at one insert a cycle, because the insert counter
+trails the table's own count by two cycles more than the drain counter, so a
+full table of 24 reads 21. The run fails if the mean reads more than one
+entry below that.
+
+The figures below are from ``+test=power_virus`` of the testbench at
+``TABLE_DEPTH`` 24.
 
 .. list-table::
    :header-rows: 1
@@ -438,30 +481,14 @@ more than the drain counter.
    * - Figure
      - Run
    * - ``virus_lookups_per_cycle``
-     - 2.60 (0.5, 0.5, 0.8 and 0.8 on ports 0 to 3)
+     - 4.000 (1.000 on each of ports 0 to 3)
    * - ``virus_inserts_per_cycle``
-     - 1.00
+     - 1.000
    * - ``virus_drains_per_cycle``
-     - 1.00
+     - 1.000
    * - ``virus_forwards_per_cycle``
-     - 1.00
+     - 1.000
    * - ``fill_toggle_pct``
-     - 50.01
+     - 49.99
    * - table occupancy from the snapshots
-     - 21.0 of 24 entries
-
-All but the lookup goal are met, and the lookup goal is out of reach of this
-design. A load stream that uses the table keeps at most ``LOAD_WINDOW`` (4)
-vectors unsent, and a vector holds its place for five cycles when it goes to
-memory and six when it is forwarded, counted from the cycle it enters the
-lookup register to the cycle the next vector may take the place. Such a
-stream therefore looks up at most 0.8 vectors a cycle, and four of them at
-most 3.2 even with no store in the kernel. A load stream that may overlap a
-store also runs at the rate of the stores, because its lookups wait for the
-stores of lower sequence numbers and the fabric sends a store only after
-taking the loads of its firing. A forwarding stream sends at most 0.67
-vectors a cycle, so one insert a cycle needs both store streams at half a
-vector a cycle each. The two forwarding streams then run at 0.5 a cycle and
-the two others at 0.8, which gives the 2.6. Four lookups a cycle together
-with one insert would need a window that lets a stream send one vector a
-cycle, so that a single store stream could carry the inserts.
+     - 21.0 of 24 entries (23 in the table)

@@ -1,7 +1,7 @@
 # Murphi models of the ordering and replay rules, checked with rumur
 
 BUILD := ../build/model
-THREADS := 4
+THREADS := 2
 RUMUR := rumur
 CC := cc
 CFLAGS := -O2 -mcx16

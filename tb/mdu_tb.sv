@@ -262,6 +262,10 @@ module mdu_tb;
   typedef enum int {OWNER_NONE, OWNER_DUT, OWNER_OTHER} owner_t;
   owner_t data_owner;
 
+  // memory port's own ready, and the consumer's window on each load port
+  logic [3:0] memory_ready;
+  int consumer_limit [LOAD_PORTS];
+
   // other slave and write data phase
   int other_wait_plan;
   int pin_other_wait_plan;
@@ -321,6 +325,10 @@ module mdu_tb;
     pin_store_stream = store_stream;
     pin_store_data = store_data;
     pin_fwd_credit = fwd_credit;
+    mem_load0_ready = memory_ready[0] && !(mem_load0_valid && int'(mem_load0_seq) >= consumer_limit[0]);
+    mem_load1_ready = memory_ready[1] && !(mem_load1_valid && int'(mem_load1_seq) >= consumer_limit[1]);
+    mem_load2_ready = memory_ready[2] && !(mem_load2_valid && int'(mem_load2_seq) >= consumer_limit[2]);
+    mem_load3_ready = memory_ready[3] && !(mem_load3_valid && int'(mem_load3_seq) >= consumer_limit[3]);
     pin_mem_load0_ready = mem_load0_ready;
     pin_mem_load1_ready = mem_load1_ready;
     pin_mem_load2_ready = mem_load2_ready;
@@ -487,6 +495,7 @@ module mdu_tb;
   memory_return returns [LOAD_PORTS][$];
   longint credit_due [LOAD_PORTS][$];
   int credits [LOAD_PORTS];
+  int consumer_held [LOAD_PORTS];
   int next_run_id;
 
   // descriptor queue of the streaming engine
@@ -685,6 +694,10 @@ module mdu_tb;
     end
     track.sent[seq] = 1;
     track.forwarded[seq] = forwarded;
+    consumer_held[k]++;
+    if (consumer_held[k] > LOAD_WINDOW + FWD_CREDITS)
+      fail($sformatf("consumer of load %0d holds %0d vectors, more than its %0d buffers", k, consumer_held[k],
+                     LOAD_WINDOW + FWD_CREDITS));
     if (track.bypass)
       track.oldest_unsent++;
     else
@@ -750,9 +763,19 @@ module mdu_tb;
     accepted_k.delete();
     accepted_seq.delete();
     for (int k = 0; k < LOAD_PORTS; k++) begin
-      if (!(load_valid[k] && load_ready[k]))
+      if (load_valid[k] !== 1'b1)
         continue;
       seq = int'(load_seq[k]);
+
+      // The consumer may refuse a vector outside the window, so one that is only presented
+      // is checked as well.
+      if (current_run != null)
+        if (current_run.loads[k] != null)
+          if (!current_run.loads[k].bypass && seq - current_run.loads[k].oldest_unsent >= LOAD_WINDOW)
+            fail($sformatf("mem_load%0d presents vector %0d outside the window, oldest unsent %0d", k, seq,
+                           current_run.loads[k].oldest_unsent));
+      if (!load_ready[k])
+        continue;
       if (!check_vector(current_run, k, seq, load_line[k], load_mask[k], 1, "mem_load"))
         return;
       note_send(current_run, k, seq, 0);
@@ -884,6 +907,7 @@ module mdu_tb;
         track.element_value[e] = value;
       end
     track.delivered_elements = track.stream.vector_last[seq] + 1;
+    consumer_held[k]--;
     if (track.forwarded[seq])
       credit_due[k].push_back(cycle + longint'(random_range(0, credit_delay_max)));
     track.next_deliver++;
@@ -906,6 +930,29 @@ module mdu_tb;
         continue;
       if (run.loads[k].have[run.loads[k].next_deliver])
         deliver_one(run, k);
+    end
+  endfunction
+
+  // The consumer buffers LOAD_WINDOW + FWD_CREDITS vectors a stream. It takes a memory vector
+  // only below LOAD_WINDOW above its own oldest vector that the fabric has not taken, and
+  // nothing of a kernel while an older one still has vectors to take.
+  function automatic void update_consumer_window();
+    kernel_run oldest;
+    for (int k = 0; k < LOAD_PORTS; k++) begin
+      consumer_limit[k] = 32'h7FFF_FFFF;
+      if (current_run == null)
+        continue;
+      if (current_run.loads[k] == null)
+        continue;
+      oldest = null;
+      foreach (active_runs[i])
+        if (oldest == null && active_runs[i].loads[k] != null)
+          if (active_runs[i].loads[k].next_deliver < active_runs[i].loads[k].count)
+            oldest = active_runs[i];
+      if (oldest == current_run)
+        consumer_limit[k] = current_run.loads[k].next_deliver + LOAD_WINDOW;
+      else if (oldest != null)
+        consumer_limit[k] = 0;
     end
   endfunction
 
@@ -1156,10 +1203,7 @@ module mdu_tb;
     bit hold;
     for (int k = 0; k < LOAD_PORTS; k++)
       ready[k] = chance(load_ready_pct[k]);
-    mem_load0_ready <= ready[0];
-    mem_load1_ready <= ready[1];
-    mem_load2_ready <= ready[2];
-    mem_load3_ready <= ready[3];
+    memory_ready <= ready;
     hold = store_port_hold;
     if (current_run != null)
       if (current_run.drain_limit >= 0 && current_run.drained >= current_run.drain_limit)
@@ -1174,6 +1218,7 @@ module mdu_tb;
       returns[k].delete();
       credit_due[k].delete();
       credits[k] = FWD_CREDITS;
+      consumer_held[k] = 0;
     end
     desc_beats.delete();
     desc_run.delete();
@@ -1281,6 +1326,7 @@ module mdu_tb;
       end
       drive_readies();
     end
+    update_consumer_window();
   end
 
   // AHB-Lite master and another slave on the same bus
@@ -1552,9 +1598,14 @@ module mdu_tb;
     reg_read(REG_CONFIG, value);
     config_value = value;
     table_depth = int'(value[7:0]);
-    if (table_depth < 24 || table_depth > 48 || value[15:8] !== 8'd16 || value[23:16] !== 8'(FWD_CREDITS) ||
-        value[31:24] !== 8'(VERSION))
+    if (table_depth < 24 || table_depth > 48 || value[15:8] !== 8'd16 || value[23:16] !== 8'd8 ||
+        value[31:24] !== 8'd2)
       fail($sformatf("CONFIG reads %h", value));
+
+    // the consumer model is sized from the package
+    if (LOAD_WINDOW != 8 || FWD_CREDITS != 8)
+      fail($sformatf("mdu_pkg gives a window of %0d and %0d credits, the interface specification 8 and 8",
+                     LOAD_WINDOW, FWD_CREDITS));
   endtask
 
   // Kernels
@@ -1610,17 +1661,13 @@ module mdu_tb;
     check_counters("disjoint through the table");
   endtask
 
-  // Power virus. Two store streams write the two words of every 8-byte slot, one element a
-  // vector, and together insert one vector a cycle. A load stream that may overlap a store
-  // runs at the rate of the stores, so loads 0 and 1 run at half a vector a cycle and forward
-  // every vector from the stores of distance firings back. Loads 2 and 3 read a region of
-  // their own, so with CTRL.bypass clear they pass through the table without a hit, at the
-  // window's limit of four vectors in five cycles.
+  // Power virus. One store stream inserts a full line a cycle. Load 0 reads the line that the
+  // store of distance vectors back wrote and forwards every vector from it, and loads 1 to 3
+  // read the lines of younger stores, so they go to memory without a hit. All five streams
+  // pack alike, four 8-byte elements a vector.
   task automatic test_power_virus();
-    localparam int ELEMENTS = 2400;
-    localparam int LONG_ELEMENTS = 4000;
+    localparam int VECTORS = 4000;
     localparam logic [31:0] BASE = 32'h0040_0000;
-    localparam logic [31:0] OTHER = 32'h0060_0000;
     kernel_ref kernel;
     kernel_run run;
     int latency;
@@ -1635,37 +1682,47 @@ module mdu_tb;
     int first_occupancy;
     int occupancy_sum;
     int samples;
+    logic [31:0] park_before;
     logic [31:0] park;
     logic [31:0] status;
     real rate [LOAD_PORTS];
     real occupancy_mean;
     real inserts;
 
-    // The fabric sends each store beat latency cycles after it has taken the loads. The table
-    // then holds all but one entry, and a store gets its data just before the loads of
-    // distance firings later look it up, a few cycles before it drains. One cycle more
-    // fills the table and slows the inserts.
-    latency = table_depth - 13;
-    distance = 4 + (latency + 1) / 2;
+    // A store gets its data latency cycles after the fabric has taken the loads of its
+    // vector, and drains a few cycles later. The load of distance vectors on must look it up
+    // in between, which distances latency + 6 to latency + 8 do at every table depth, so we
+    // take the middle one.
+    latency = 4;
+    distance = latency + 7;
 
     set_watermark(table_depth);
-    set_ctrl(1, 1, 0, 1);
     set_environment(100, 100, 0, 0, 0);
     memory_latency_min = 1;
     memory_latency_max = 1;
     store_latency = latency;
     fill_random = 1;
+    read_park(park_before);
     kernel = new_kernel();
-    kernel.add(stream_1d(1, 0, 2, BASE, ELEMENTS, 32'd8));
-    kernel.add(stream_1d(1, 1, 2, BASE + 32'd4, ELEMENTS, 32'd8));
-    kernel.add(stream_1d(0, 0, 2, BASE - 32'(8 * distance), ELEMENTS, 32'd8));
-    kernel.add(stream_1d(0, 1, 2, BASE + 32'd4 - 32'(8 * distance), ELEMENTS, 32'd8));
-    kernel.add(stream_1d(0, 2, 3, OTHER, LONG_ELEMENTS, 32'd40));
-    kernel.add(stream_1d(0, 3, 3, OTHER + 32'h0010_0000, LONG_ELEMENTS, 32'd40));
+    kernel.add(stream_1d(1, 0, 3, BASE, 32'(4 * VECTORS), 32'd8));
+    kernel.add(stream_1d(0, 0, 3, BASE - 32'(32 * distance), 32'(4 * VECTORS), 32'd8));
+    for (int k = 1; k < LOAD_PORTS; k++)
+      kernel.add(stream_1d(0, k, 3, BASE + 32'(64 * k), 32'(4 * VECTORS), 32'd8));
+
+    // The memory ports stall for table_depth cycles once every load is waiting, so the store
+    // runs ahead and fills the table. It keeps that lead, since from then on every stream
+    // moves one vector a cycle, and the lines of loads 1 to 3 then sit in the table when
+    // they are looked up.
+    for (int k = 0; k < LOAD_PORTS; k++)
+      load_ready_pct[k] = 0;
     run = issue(kernel);
+    wait (load_valid == 4'b1111);
+    core_cycles(table_depth);
+    for (int k = 0; k < LOAD_PORTS; k++)
+      load_ready_pct[k] = 100;
 
     // steady window from a fifth to nine tenths of the store beats
-    wait (count_beats >= 2 * ELEMENTS / 5);
+    wait (count_beats >= VECTORS / 5);
     @(posedge core_clk);
     window_start = cycle;
     for (int k = 0; k < LOAD_PORTS; k++)
@@ -1685,7 +1742,7 @@ module mdu_tb;
       occupancy_sum += occupancy;
       samples++;
       fabric_cycles(50);
-    end while (count_beats < 2 * ELEMENTS * 9 / 10);
+    end while (count_beats < VECTORS * 9 / 10);
     table_occupancy(occupancy);
     occupancy_sum += occupancy;
     samples++;
@@ -1709,12 +1766,21 @@ module mdu_tb;
     $display("FIGURE virus_forwards_per_cycle %0.3f", real'(count_forward - start_forwards) / real'(cycles));
     $display("FIGURE fill_toggle_pct %0.2f", 100.0 * real'(count_fill_toggles) / (544.0 * real'(count_fill_cycles)));
 
+    // At one insert a cycle the table holds one entry less than its depth, and the counters
+    // read two entries low, so a full table reads table_depth - 3. We allow one entry more.
+    if (occupancy_mean < real'(table_depth - 4))
+      fail($sformatf("virus table occupancy %0.1f of %0d, not full", occupancy_mean, table_depth));
+
     wait_quiet();
     store_latency = 0;
     fill_random = 0;
+    for (int k = 0; k < LOAD_PORTS; k++)
+      if (run.kernel.bypass[k])
+        fail($sformatf("virus load %0d bypasses the table", k));
     read_park(park);
-    $display("virus kernel %0d cycles, %0d parks", run.done_cycle - run.start_cycle, park);
-    set_ctrl(1, 1, 1, 1);
+    $display("virus kernel %0d cycles, %0d parks", run.done_cycle - run.start_cycle, park - park_before);
+    if (park != park_before)
+      fail($sformatf("virus parked %0d loads", park - park_before));
     check_counters("power_virus");
   endtask
 
@@ -2389,6 +2455,13 @@ module mdu_tb;
     check_counters("good kernel after errors");
   endtask
 
+  function automatic bit all_sent(kernel_run run, int k, int first, int last);
+    for (int v = first; v <= last; v++)
+      if (!run.loads[k].sent[v])
+        return 0;
+    return 1;
+  endfunction
+
   // Store a[i], load a[19-i], one element a vector
   function automatic kernel_ref mirror_kernel(logic [31:0] base);
     kernel_ref kernel;
@@ -2578,28 +2651,37 @@ module mdu_tb;
       check_counters("both resets");
     end
 
-    // core reset while the consumer holds four forwarded vectors of stream 0
+    // Core reset while the fabric holds a forwarded vector for every credit of stream 0. The
+    // second pass needs every credit back from the reset, and is then released.
     set_environment(100, 100, 0, 0, 0);
-    run = issue(mirror_kernel(32'h0079_0000));
-    run.loads[0].hold_seq = 10;
-    run.drain_limit = 6;
-    waited = 0;
-    while (!(run.loads[0].sent[10] && run.loads[0].sent[11] && run.loads[0].sent[12] && run.loads[0].sent[13])) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > 1500)
-        fail("vectors 10 to 13 of the mirrored load were not sent");
+    for (int pass = 0; pass < 2; pass++) begin
+      run = issue(mirror_kernel(32'h0079_0000 + 32'(pass) * 32'h100));
+      run.loads[0].hold_seq = 10;
+      run.drain_limit = 10 - FWD_CREDITS;
+      waited = 0;
+      while (!all_sent(run, 0, 10, 9 + FWD_CREDITS)) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 1500)
+          fail($sformatf("pass %0d: vectors 10 to %0d of the mirrored load were not sent", pass, 9 + FWD_CREDITS));
+      end
+      for (int v = 10; v < 10 + FWD_CREDITS; v++)
+        if (!run.loads[0].forwarded[v])
+          fail($sformatf("pass %0d: mirrored load vector %0d went to memory with its store undrained", pass, v));
+      core_cycles(20);
+      if (pass == 0) begin
+        @(posedge core_clk);
+        core_rst_n = 1'b0;
+        core_cycles(12);
+        @(posedge core_clk);
+        core_rst_n = 1'b1;
+        fabric_cycles(40);
+      end else begin
+        run.loads[0].hold_seq = -1;
+        run.drain_limit = -1;
+        wait_quiet();
+      end
     end
-    for (int v = 10; v < 14; v++)
-      if (!run.loads[0].forwarded[v])
-        fail($sformatf("mirrored load vector %0d went to memory with its store undrained", v));
-    core_cycles(20);
-    @(posedge core_clk);
-    core_rst_n = 1'b0;
-    core_cycles(12);
-    @(posedge core_clk);
-    core_rst_n = 1'b1;
-    fabric_cycles(40);
     set_environment(90, 90, 5, 5, 6);
     run_kernel(mirror_kernel(32'h007A_0000));
     kernel = new_kernel();
@@ -2923,19 +3005,26 @@ module mdu_tb;
     set_environment(80, 80, 5, 20, 8);
     run_kernel(mirror_kernel(32'h00A1_0000));
 
-    // stores 5 to 8 with data but not drained, store 9 without data
+    // Stores 5 to 8 hold data and are not drained, and store 9 has no data. Load 10 waits on
+    // store 9, loads 11 to 14 forward and 15 to 17 go to memory, and load 18 is the first
+    // outside the window.
     set_environment(100, 100, 0, 0, 0);
     run = issue(mirror_kernel(32'h00A2_0000));
     run.drain_limit = 5;
     run.hold_beat = 9;
     waited = 0;
-    while (!(run.loads[0].sent[11] && run.loads[0].sent[12] && run.loads[0].sent[13]) && waited < 600) begin
+    while (!all_sent(run, 0, 11, 9 + LOAD_WINDOW)) begin
       @(posedge core_clk);
       waited++;
+      if (waited > 600)
+        fail($sformatf("mirrored loads 11 to %0d not sent while load 10 waits", 9 + LOAD_WINDOW));
     end
     core_cycles(30);
-    if (run.loads[0].sent[14])
-      fail("mirrored load 14 sent while load 10 waits");
+    if (run.loads[0].sent[10])
+      fail("mirrored load 10 sent before store 9's data");
+    for (int v = 10 + LOAD_WINDOW; v < 20; v++)
+      if (run.loads[0].sent[v])
+        fail($sformatf("mirrored load %0d sent while load 10 waits", v));
     run.hold_beat = -1;
     while (!(run.loads[0].oldest_unsent >= 20)) begin
       @(posedge core_clk);
@@ -2947,17 +3036,18 @@ module mdu_tb;
     wait_quiet();
 
     // Load 1 reads what store 0 writes and every later load reads words of younger
-    // stores, so with store 0's beat held loads 2 to 4 fill the merge buffer from memory.
+    // stores, so with store 0's beat held loads 2 to 8 fill the merge buffer from memory.
     kernel = new_kernel();
     kernel.add(stream_1d(1, 0, 2, 32'h00A3_0000, 32'd12, 32'd36));
     kernel.add(stream_1d(0, 0, 2, 32'h00A3_0000 - 32'd72, 32'd12, 32'd72));
     run = issue(kernel);
     run.hold_beat = 0;
     core_cycles(200);
-    if (run.loads[0].sent[1] || !(run.loads[0].sent[2] && run.loads[0].sent[3] && run.loads[0].sent[4]))
-      fail("mirrored merge case: loads 2 to 4 should be sent and load 1 parked");
-    if (run.loads[0].sent[5])
-      fail("load vector 5 sent while vector 1 waits on store 0");
+    if (run.loads[0].sent[1] || !all_sent(run, 0, 2, LOAD_WINDOW))
+      fail($sformatf("mirrored merge case: loads 2 to %0d should be sent and load 1 parked", LOAD_WINDOW));
+    for (int v = 1 + LOAD_WINDOW; v < 12; v++)
+      if (run.loads[0].sent[v])
+        fail($sformatf("load vector %0d sent while vector 1 waits on store 0", v));
     run.hold_beat = -1;
     wait_quiet();
     check_counters("window");
@@ -3123,6 +3213,8 @@ module mdu_tb;
     mem_load1_ready = 1'b0;
     mem_load2_ready = 1'b0;
     mem_load3_ready = 1'b0;
+    memory_ready = '0;
+    update_consumer_window();
     mem_store_ready = 1'b0;
     ahb_hsel = 1'b0;
     ahb_haddr = '0;

@@ -6,16 +6,17 @@ const
   ADDRESSES: 4;
   LOADS: 2;
   STORES: 2;
-  MAX_ELEMENTS: 4;
+  MAX_ELEMENTS: 6;
   TABLE_DEPTH: 3;
   HOLD_PER_PORT: 2;
   PIPE_DEPTH: 3;
-  FWD_CREDITS: 2;
-  LOAD_WINDOW: 2;
+  LOAD_QUEUE: 2;
+  FWD_CREDITS: 3;
+  LOAD_WINDOW: 3;
   FABRIC_BEATS: 1;
   MEMORY_QUEUE: 2;
   CONFIGS: 10;
-  VALUES: 80;
+  VALUES: 120;
 
   -- failure runs switch these on
   BROKEN_AGREE: false;
@@ -23,6 +24,7 @@ const
   BROKEN_ELEMENT: false;
   BROKEN_DRAIN: false;
   BROKEN_SHARE: false;
+  BROKEN_QUEUE: false;
   BROKEN_WAKE: false;
   BROKEN_BUFFER: false;
 
@@ -118,6 +120,8 @@ var
   pipe_count: array[load_t] of 0..PIPE_DEPTH;
   hold: array[load_t] of array[0..HOLD_PER_PORT-1] of hold_t;
   hold_count: array[load_t] of 0..HOLD_PER_PORT;
+  queue: array[load_t] of array[0..LOAD_QUEUE-1] of seq_t;
+  queue_count: array[load_t] of 0..LOAD_QUEUE;
   credits: array[load_t] of 0..FWD_CREDITS;
 
   store_port: record
@@ -165,10 +169,10 @@ begin
     if st = 2 then return Stream(1, 0, 2, 3, 2, 0); end;
   case 2:
     -- oldest load parked while younger ones forward
-    if st = 0 then return Stream(1, 0, 2, 0, 2, 1); end;
-    if st = 1 then return Stream(1, 3, 4, 0, 1, 0); end;
-    if st = 2 then return Stream(1, 1, 1, 1, 1, 0); end;
-    if st = 3 then return Stream(1, 0, 1, 1, 1, 0); end;
+    if st = 0 then return Stream(1, 1, 2, 0, 3, 1); end;
+    if st = 1 then return Stream(1, 0, 4, 0, 1, 0); end;
+    if st = 2 then return Stream(2, 2, 1, 2, 1, 0); end;
+    if st = 3 then return Stream(1, 1, 1, 1, 1, 0); end;
   case 3:
     -- two store streams that pack differently
     if st = 2 then return Stream(1, 0, 2, 1, 1, 0); end;
@@ -189,9 +193,9 @@ begin
     if st = 0 then return Stream(1, 0, 2, 1, 1, 0); end;
   case 8:
     -- oldest vector held from memory while younger ones forward
-    if st = 0 then return Stream(1, 0, 2, 0, 2, 1); end;
-    if st = 2 then return Stream(1, 0, 1, 1, 1, 0); end;
-    if st = 3 then return Stream(1, 1, 1, 1, 1, 0); end;
+    if st = 0 then return Stream(1, 1, 2, 0, 3, 1); end;
+    if st = 2 then return Stream(1, 1, 1, 1, 1, 0); end;
+    if st = 3 then return Stream(2, 2, 1, 2, 1, 0); end;
   case 9:
     -- every stream at once, mixed widths
     if st = 0 then return Stream(1, 0, 4, 1, 1, 0); end;
@@ -459,6 +463,15 @@ begin
   return Vectors(l);
 end;
 
+-- loads between admission and the memory or forward port, parked ones included
+function Share(l: load_t): 0..PIPE_DEPTH+HOLD_PER_PORT+LOAD_QUEUE;
+begin
+  if BROKEN_QUEUE then
+    return pipe_count[l] + hold_count[l];
+  end;
+  return pipe_count[l] + hold_count[l] + queue_count[l];
+end;
+
 function ReplayPending(l: load_t): boolean;
 begin
   return exists i: 0..HOLD_PER_PORT-1 do i < hold_count[l] & hold[l][i].woken end;
@@ -482,7 +495,7 @@ begin
   if !BROKEN_WINDOW & n >= OldestUnsent(l) + LOAD_WINDOW then
     return false;
   end;
-  if !BROKEN_SHARE & hold_count[l] + pipe_count[l] >= HOLD_PER_PORT then
+  if !BROKEN_SHARE & Share(l) >= HOLD_PER_PORT then
     return false;
   end;
   return !ReplayPending(l);
@@ -596,6 +609,7 @@ begin
            taken[l] = Vectors(l)
            & pipe_count[l] = 0
            & hold_count[l] = 0
+           & queue_count[l] = 0
            & response_count[l] = 0
          end
        & forall s: store_t do store_next[s] = Vectors(LOADS + s) end;
@@ -673,6 +687,15 @@ begin
   pipe_count[l] := pipe_count[l] + 1;
 end;
 
+procedure PushQueue(l: load_t; n: seq_t);
+begin
+  if queue_count[l] >= LOAD_QUEUE then
+    error "load queue overflow";
+  end;
+  queue[l][queue_count[l]] := n;
+  queue_count[l] := queue_count[l] + 1;
+end;
+
 procedure PushResponse(l: load_t; n: seq_t);
 begin
   undefine responses[l][response_count[l]];
@@ -739,11 +762,15 @@ ruleset c: config_t do
       for i := 0 to HOLD_PER_PORT - 1 do
         undefine hold[l][i];
       end;
+      for i := 0 to LOAD_QUEUE - 1 do
+        undefine queue[l][i];
+      end;
       for i := 0 to MEMORY_QUEUE - 1 do
         undefine responses[l][i];
       end;
       pipe_count[l] := 0;
       hold_count[l] := 0;
+      queue_count[l] := 0;
       response_count[l] := 0;
       credits[l] := FWD_CREDITS;
     end;
@@ -835,11 +862,10 @@ ruleset l: load_t do
   rule "load bypass"
     Bypass(l)
     & load_next[l] < Vectors(l)
-    & response_count[l] < MEMORY_QUEUE
+    & queue_count[l] < LOAD_QUEUE
   ==>
   begin
-    load_sent[l][load_next[l]] := true;
-    PushResponse(l, load_next[l]);
+    PushQueue(l, load_next[l]);
     load_next[l] := load_next[l] + 1;
   end;
 
@@ -904,13 +930,29 @@ ruleset l: load_t do
     end;
   end;
 
-  rule "mem_load accept"
-    pipe_count[l] > 0 & pipe[l][0].kind = TO_MEMORY & response_count[l] < MEMORY_QUEUE
+  rule "load queue push"
+    pipe_count[l] > 0 & pipe[l][0].kind = TO_MEMORY
   ==>
   begin
-    load_sent[l][pipe[l][0].seq] := true;
-    PushResponse(l, pipe[l][0].seq);
+    PushQueue(l, pipe[l][0].seq);
     PopPipe(l);
+  end;
+
+  rule "mem_load accept"
+    queue_count[l] > 0 & response_count[l] < MEMORY_QUEUE
+  ==>
+  begin
+    load_sent[l][queue[l][0]] := true;
+    PushResponse(l, queue[l][0]);
+    for j := 0 to LOAD_QUEUE - 2 do
+      if j + 1 < queue_count[l] then
+        queue[l][j] := queue[l][j + 1];
+      else
+        undefine queue[l][j];
+      end;
+    end;
+    undefine queue[l][LOAD_QUEUE - 1];
+    queue_count[l] := queue_count[l] - 1;
   end;
 
   rule "forward"
@@ -924,9 +966,12 @@ ruleset l: load_t do
   end;
 
   rule "park"
-    pipe_count[l] > 0 & pipe[l][0].kind = TO_PARK & hold_count[l] < HOLD_PER_PORT
+    pipe_count[l] > 0 & pipe[l][0].kind = TO_PARK
   ==>
   begin
+    if hold_count[l] >= HOLD_PER_PORT then
+      error "park found no hold entry";
+    end;
     hold[l][hold_count[l]].seq := pipe[l][0].seq;
     hold[l][hold_count[l]].store := pipe[l][0].store;
     hold[l][hold_count[l]].store_seq := pipe[l][0].store_seq;

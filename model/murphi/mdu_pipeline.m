@@ -3,17 +3,19 @@
 const
   PORTS: 2;
   STORES: 2;
-  MAX_VECTORS: 4;
+  MAX_VECTORS: 5;
   TABLE_DEPTH: 3;
   SLOTS: 4;
   HOLD_PER_PORT: 2;
-  FWD_CREDITS: 2;
-  LOAD_WINDOW: 2;
+  LOAD_QUEUE: 2;
+  FWD_CREDITS: 3;
+  LOAD_WINDOW: 3;
   KERNELS: 4;
 
   -- failure runs switch these on
   BROKEN_WAKE: false;
   BROKEN_SHARE: false;
+  BROKEN_QUEUE: false;
   BROKEN_WINDOW: false;
   BROKEN_SLOT: false;
 
@@ -26,6 +28,7 @@ type
   slot_t: 0..SLOTS-1;
   entry_index_t: 0..TABLE_DEPTH-1;
   hold_index_t: 0..HOLD_PER_PORT-1;
+  queue_index_t: 0..LOAD_QUEUE-1;
   relation_t: enum { NONE, PARTIAL, FULL };
   kind_t: enum { TO_MEMORY, TO_FORWARD, TO_PARK };
 
@@ -78,7 +81,7 @@ type
     lookup: stage_t;
     compare: stage_t;
     pick: pick_t;
-    memory: stage_t;
+    queue: array[queue_index_t] of stage_t;
     hold: array[hold_index_t] of hold_t;
     credits: 0..FWD_CREDITS;
     next: count_t;
@@ -107,7 +110,7 @@ begin
   switch k
   case 0: if p = 0 then return 4; end;
   case 1: return 3;
-  case 2: if p = 0 then return 4; end;
+  case 2: if p = 0 then return 5; end;
   case 3: return 2;
   end;
   return 0;
@@ -135,7 +138,7 @@ begin
     -- each load is covered by the store before it, on both ports
     if s = 0 & n >= 1 & m = n - 1 then return FULL; end;
   case 2:
-    -- load 1 waits on stream 1 while loads 2 and 3 forward from stream 0
+    -- load 1 waits on stream 1 while loads 2 to 4 forward from stream 0
     if p = 0 & n = 1 & s = 1 & m = 0 then return FULL; end;
     if p = 0 & n >= 2 & s = 0 & m = 0 then return FULL; end;
   case 3:
@@ -167,10 +170,24 @@ begin
   return LoadVectors(kernel, p);
 end;
 
-function InFlight(p: port_t): 0..HOLD_PER_PORT+3;
-var n: 0..HOLD_PER_PORT+3;
+function Queued(p: port_t): 0..LOAD_QUEUE;
+var n: 0..LOAD_QUEUE;
 begin
   n := 0;
+  for i: queue_index_t do
+    if ports[p].queue[i].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- loads between admission and the memory or forward port, parked ones included
+function Share(p: port_t): 0..HOLD_PER_PORT+LOAD_QUEUE+3;
+var n: 0..HOLD_PER_PORT+LOAD_QUEUE+3;
+begin
+  n := 0;
+  if !BROKEN_QUEUE then
+    n := Queued(p);
+  end;
   if ports[p].lookup.valid then n := n + 1; end;
   if ports[p].compare.valid then n := n + 1; end;
   if ports[p].pick.valid then n := n + 1; end;
@@ -276,18 +293,18 @@ begin
   end;
 end;
 
+-- the consumer takes memory data below LOAD_WINDOW above its oldest untaken vector
 function MemoryWaiting(p: port_t): boolean;
 begin
-  return ports[p].memory.valid
-       & ports[p].memory.seq < ports[p].taken + LOAD_WINDOW;
+  return ports[p].queue[0].valid
+       & ports[p].queue[0].seq < ports[p].taken + LOAD_WINDOW;
 end;
 
 function Finished(): boolean;
 begin
   return forall p: port_t do
            ports[p].taken = LoadVectors(kernel, p)
-           & InFlight(p) = 0
-           & !ports[p].memory.valid
+           & Share(p) = 0
          end
        & forall s: store_t do store_next[s] = StoreVectors(kernel, s) end
        & TableCount() = 0
@@ -305,7 +322,9 @@ ruleset k: kernel_t do
       ports[p].lookup.valid := false;
       ports[p].compare.valid := false;
       ports[p].pick.valid := false;
-      ports[p].memory.valid := false;
+      for i: queue_index_t do
+        ports[p].queue[i].valid := false;
+      end;
       for i: hold_index_t do
         ports[p].hold[i].valid := false;
       end;
@@ -436,11 +455,16 @@ begin
       offer := offer1;
     end;
     if ready then
-      n := ports[p].memory.seq;
+      n := ports[p].queue[0].seq;
       ports[p].sent[n] := true;
       ports[p].received[n] := true;
-      undefine ports[p].memory;
-      ports[p].memory.valid := false;
+      for i: queue_index_t do
+        if i < LOAD_QUEUE - 1 then
+          ports[p].queue[i] := ports[p].queue[i + 1];
+        end;
+      end;
+      undefine ports[p].queue[LOAD_QUEUE - 1];
+      ports[p].queue[LOAD_QUEUE - 1].valid := false;
     end;
 
     -- wake-ups from this cycle's data and drain
@@ -462,10 +486,12 @@ begin
       case TO_FORWARD:
         moves := grant = p;
       case TO_MEMORY:
-        if !ports[p].memory.valid then
-          ports[p].memory.valid := true;
-          ports[p].memory.seq := ports[p].pick.seq;
-          moves := true;
+        for i: queue_index_t do
+          if !moves & !ports[p].queue[i].valid then
+            ports[p].queue[i].valid := true;
+            ports[p].queue[i].seq := ports[p].pick.seq;
+            moves := true;
+          end;
         end;
       case TO_PARK:
         for i: hold_index_t do
@@ -552,7 +578,7 @@ begin
            !Overlaps(kernel, p, t) | store_next[t] >= n | store_next[t] = StoreVectors(kernel, t)
          end
        & (BROKEN_WINDOW | n < oldest + LOAD_WINDOW)
-       & (BROKEN_SHARE | InFlight(p) < HOLD_PER_PORT) then
+       & (BROKEN_SHARE | Share(p) < HOLD_PER_PORT) then
       ports[p].lookup.valid := true;
       ports[p].lookup.seq := n;
       ports[p].next := n + 1;
@@ -640,6 +666,12 @@ invariant "park always finds a hold entry"
   forall p: port_t do
     (ports[p].pick.valid & ports[p].pick.kind = TO_PARK)
     -> exists i: hold_index_t do !ports[p].hold[i].valid end
+  end;
+
+invariant "load for memory always finds room in its queue"
+  forall p: port_t do
+    (ports[p].pick.valid & ports[p].pick.kind = TO_MEMORY)
+    -> !ports[p].queue[LOAD_QUEUE - 1].valid
   end;
 
 invariant "window holds every vector in flight"
