@@ -169,18 +169,23 @@ foreach name $wide_nets {
     set y_low [expr {min($y_low, $y)}]
     set y_high [expr {max($y_high, $y)}]
   }
+  # The clock tree stage can leave one register on a branch net between its
+  # leaf buffers, far from the branch driver (u_memport.skid_data[135] in
+  # run share_first, 48 um away). Such a register gets a leaf buffer of its own.
+  if {[llength $entries] == 1} {
+    buffer_clock_pins [list [lindex $entries 0 2]] $leaf_buffer
+    puts "eco: clock net $name gives its one register a leaf buffer"
+    continue
+  }
   set axis [expr {$x_high - $x_low >= $y_high - $y_low ? 0 : 1}]
   set entries [lsort -integer -index $axis $entries]
   set half [expr {[llength $entries] / 2}]
-  if {$half == 0} {
-    error "eco: clock net $name has a pin over $clock_slew_bound ps and a single register"
-  }
   foreach group [list [lrange $entries 0 [expr {$half - 1}]] [lrange $entries $half end]] {
     buffer_clock_pins [lmap entry $group {lindex $entry 2}] $leaf_buffer
   }
   puts "eco: clock net $name split in two"
 }
-puts "eco: [llength $wide_nets] clock leaf nets over $clock_slew_bound ps at the slow corner split in two"
+puts "eco: [llength $wide_nets] clock leaf nets over $clock_slew_bound ps at the slow corner repaired"
 
 # Slew, capacitance and fanout, with 10% in hand for the reroute
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
