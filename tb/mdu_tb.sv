@@ -1938,6 +1938,87 @@ module mdu_tb;
     end
   endtask
 
+  // Loads whose last byte has bit 1 of its index set, one element a vector in 16-byte slots,
+  // with load element i in the slot of store element i-1. The loads first match one store's
+  // bytes exactly and then meet a store only in their last bytes. Roles rotate so that every
+  // load port takes each one.
+  task automatic last_byte_overlaps();
+    localparam int ELEMENTS = 8;
+    localparam logic [31:0] BASE = 32'h000B_0000;
+    localparam int HOLD = 100;
+    // width_log2 and slot offset of stores 0 and 1, which the loads copy
+    int exact [2][2] = '{'{1, 2}, '{1, 14}};
+    // stores 0 and 1, then the four load roles
+    int partial [6][2] = '{'{1, 6}, '{0, 11}, '{3, 0}, '{2, 4}, '{2, 8}, '{1, 10}};
+    kernel_ref kernel;
+    kernel_run run;
+    logic [31:0] base;
+    logic [31:0] park_before;
+    logic [31:0] park;
+    longint forward_before;
+    int role;
+
+    // exact cover, drain held, so every load after the first forwards
+    set_environment(100, 100, 0, 0, 1);
+    for (int r = 0; r < 2; r++) begin
+      base = BASE + 32'(r) * 32'h400;
+      forward_before = count_forward;
+      kernel = new_kernel();
+      for (int s = 0; s < STORE_PORTS; s++)
+        kernel.add(stream_1d(1, s, exact[s][0], base + 32'(exact[s][1]), ELEMENTS, 16));
+      for (int k = 0; k < LOAD_PORTS; k++) begin
+        role = (k + r) % 2;
+        kernel.add(stream_1d(0, k, exact[role][0], base + 32'(exact[role][1]) - 32'd16, ELEMENTS, 16));
+      end
+      run_drain_held(kernel, run);
+      for (int k = 0; k < LOAD_PORTS; k++)
+        for (int v = 0; v < ELEMENTS; v++)
+          if (run.loads[k].forwarded[v] != (v > 0))
+            fail($sformatf("exact cover at the last byte: load %0d vector %0d %s", k, v,
+                           v > 0 ? "went to memory" : "was forwarded"));
+      if (count_forward - forward_before != LOAD_PORTS * (ELEMENTS - 1))
+        fail("exact cover at the last byte: wrong number of forwards");
+    end
+
+    // overlap in the last bytes only, so every load after the first parks until its store drains
+    read_park(park_before);
+    forward_before = count_forward;
+    for (int r = 0; r < LOAD_PORTS; r++) begin
+      base = BASE + 32'h1000 + 32'(r) * 32'h400;
+      kernel = new_kernel();
+      for (int s = 0; s < STORE_PORTS; s++)
+        kernel.add(stream_1d(1, s, partial[s][0], base + 32'(partial[s][1]), ELEMENTS, 16));
+      for (int k = 0; k < LOAD_PORTS; k++) begin
+        role = 2 + (k + r) % LOAD_PORTS;
+        kernel.add(stream_1d(0, k, partial[role][0], base + 32'(partial[role][1]) - 32'd16, ELEMENTS, 16));
+      end
+      run = issue(kernel);
+      run.drain_limit = 0;
+      while (!run.started)
+        @(posedge core_clk);
+      core_cycles(HOLD);
+      for (int k = 0; k < LOAD_PORTS; k++) begin
+        if (run.kernel.bypass[k])
+          fail($sformatf("last-byte overlap: load %0d bypasses in the model", k));
+        if (!run.loads[k].sent[0])
+          fail($sformatf("last-byte overlap: load %0d vector 0 not sent with the drain held", k));
+        for (int v = 1; v < ELEMENTS; v++)
+          if (run.loads[k].sent[v])
+            fail($sformatf("last-byte overlap: load %0d vector %0d sent before its store drained", k, v));
+      end
+      run.drain_limit = -1;
+      wait_quiet();
+    end
+    // A store drains only after the load of its own element is delivered, and by then the next
+    // load has long been admitted, so each load finds its store in the table at least once.
+    read_park(park);
+    if (count_forward != forward_before)
+      fail($sformatf("last-byte overlap: %0d loads forwarded from stores that cover only their last bytes",
+                     count_forward - forward_before));
+    if (park - park_before < 32'(LOAD_PORTS * LOAD_PORTS * (ELEMENTS - 1)))
+      fail($sformatf("last-byte overlap: LOAD_PARK rose by only %0d", park - park_before));
+  endtask
+
   task automatic test_forward();
     kernel_ref kernel;
     kernel_run run;
@@ -1995,7 +2076,8 @@ module mdu_tb;
     forward_every_port();
     byte_neighbours();
     full_table_forward();
-    check_counters("forward on every port, byte neighbours and a full table");
+    last_byte_overlaps();
+    check_counters("forward on every port, byte neighbours, a full table and last-byte overlaps");
   endtask
 
   task automatic test_packing();
