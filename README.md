@@ -155,14 +155,21 @@ Open, not in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL is frozen at commit 447d46d, the last commit that changed `rtl/`,
-the macro model or `design.json`. At freeze `TABLE_DEPTH` is 24 and
-synthesis gives 65,091 cells flat (13,006 flops, 8,970 um2) and eight
-macros. The starting utilisation of 54% then gives a die of
-139.212 x 167.400 um (core 134.892 x 162.000 um), and that outline is held
-as goals in `signoff/mdu.toml`. A later RTL change needs its reason from a
-report, a review or a failing test. CI runs coverage with the rest of
-`make test`.
+The RTL was frozen at commit 447d46d with `TABLE_DEPTH` 24, and synthesis
+gave 65,091 cells flat (13,006 flops, 8,970 um2) and eight macros. The
+starting utilisation of 54% then gave a die of 139.212 x 167.400 um (core
+134.892 x 162.000 um), and that outline is held as goals in
+`signoff/mdu.toml`.
+
+The RTL changed once after freeze, at commit f2f15ae, because the power
+virus could not reach its lookup goal (2.6 a cycle against 3.8). A load is
+now admitted within its port's hold share (four loads between admission and
+the memory or forward port, parked ones included) and a load window of
+eight, with eight forward credits, so one stream can send a vector a cycle
+on either path. The change was reviewed like the plan (rows 16 to 22 of
+`doc/design_review.rst`) and checked in both Murphi models. Synthesis now
+gives 65,232 cells flat (13,030 flops, 8,971.2 um2), so the outline stands.
+CI runs coverage with the rest of `make test`.
 
 ## Verification plan
 
@@ -174,7 +181,7 @@ arrives exactly once. Its twelve runs:
 | Run | What it covers |
 |---|---|
 | `+test=disjoint` | four disjoint load streams at full rate, `FIGURE disjoint_load_gbps`; bypass off and on |
-| `+test=power_virus` | a full table, hits on every port, inserts, drains and forwards, fill bus at 50%; the power workload |
+| `+test=power_virus` | four lookups a cycle against a full table, one insert, drain and forward a cycle, fill bus at 50%; the power workload |
 | `+test=forward` | full-cover forwards on every port, partial overlaps through the hold queue, the forward latency bound |
 | `+test=packing` | prefix sum, widening and compacting copies, strides 4 and 36, two stores that pack differently, `store_single` |
 | `+test=random +seed=1`, `+seed=2` | random kernels with back-pressure on every port and late credits |
@@ -183,7 +190,7 @@ arrives exactly once. Its twelve runs:
 | `+test=resets` | registers, each reset alone in mid-traffic, both release orders, an access in the first cycle after each reset |
 | `+test=mbist` | March C- on all eight macros, clean |
 | `+test=mbist +ram_fault=g_drain[2]` | the same with one faulty macro, which alone must be flagged |
-| `+test=window` | the forward-window deadlock case and a full merge buffer on the memory path |
+| `+test=window` | the forward-window deadlock case, a load outside the window of eight never sent or presented, and a full merge buffer on the memory path |
 
 ## Using the repository
 
@@ -199,7 +206,7 @@ models need Debian's `rumur` package.
 | `make synth` | synthesis to `build/flow/1_synth.v`, with a cell count by unit |
 | `make place` | floorplan, scan flop swap, taps, power grid and placement |
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
-| `make route` | scan, clock tree, global route with repair and detailed route |
+| `make route` | scan, clock tree, global route with repair and the first detailed route (iteration 0 only, for the ECO's extraction) |
 | `make eco`, `make swap`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, then fill, GDS and the final netlist |
 | `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `vt_repair`) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
