@@ -159,6 +159,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 32,277 router markers; 24 DRC rules on 48 windows
      - 11,487 (13,360 with macros) at global route
+   * - `share_first <share_first.rst>`_, hold share RTL, whole flow from an empty build folder, first route iteration 0 only, whole sign-off
+     - 10_final, GDS and views
+     - -2.3 (sign-off, SS)
+     - -0.003 (sign-off, SS)
+     - -10.7 (sign-off, FF)
+     - 0
+     - 0 router markers on the second route; sign-off drc passes; IR 1.33% and 1.18%
+     - 13,477 um2 with macros at finish
    * - `vt_repair <vt_repair.rst>`_, route_seventh's second route, slew and hold by threshold voltage swaps, whole sign-off
      - 10_final, GDS and views
      - +3.2 (sign-off, SS)

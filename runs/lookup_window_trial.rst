@@ -52,3 +52,8 @@ lets a stream send one vector a cycle, so that one store stream carries
 every insert. That means an RTL change of the hold and load queues, the
 interface's window and buffer figures, a new virus kernel, and the whole
 flow again, which was not started.
+
+The change that followed bounds the hold entries and the load queue by a
+hold share of four loads a port and widens the window to eight with eight
+credits, and the power virus then reached 4.0 lookups a cycle (run
+`share_first <share_first.rst>`_).

@@ -32,6 +32,10 @@ beat.
      - 28 of 30
      - 17 of 20
      - 7, 27, 97, 100, 110
+   * - commit ed1f561, RTL with the hold share (sign-off run share_first)
+     - 27 of 30
+     - 17 of 20
+     - 7, 27, 97, 100, 110
 
 Mutant 94
 ---------

@@ -14,141 +14,129 @@ ports, two store streams and a 24-entry disambiguation table.
 
 ![Routed layout: M2 to M7 signal routing, the M8 and M9 power grid, macro outlines](runs/routed.png)
 
-The routed layout of run `vt_repair` (`make routed-picture`, from the
+The routed layout of run `share_first` (`make routed-picture`, from the
 GDS), drawn from M2 up, with the eight macros outlined. Its wires are those
-of route_seventh's second detailed route, after the buffered ECO, which ran
-the router's own schedule to no marker; sign-off's routing, lvs and drc
-checks pass on it.
+of the ECO's route, which ran the router's own schedule to no marker;
+sign-off's routing, lvs and drc checks pass on it.
 
 ## Targets and results
 
-The layout figures come from run `vt_repair` (`runs/vt_repair.rst`):
-route_sixth's first routed database, made by make from an empty build folder
-on this machine (flow of commits 84bc14c to 03e3859), route_seventh's
-buffered ECO and second route (commit 18f1fbd), then the swap stage with its
-slew and hold repair, finish and views at commit fae06f2, and the whole
-`signoff run --record` at that commit. Timing is from that `signoff run`, on
+The figures come from run `share_first` (`runs/share_first.rst`): the RTL
+with the hold share (commit f2f15ae), taken by make from an empty build
+folder to the views at commits f2f15ae and 08f4c99, and the whole
+`signoff run --record` at commit ed1f561. Timing is from that run, on
 parasitics extracted from the routed layout, with setup at the slow corner
 (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on the
 macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
 come from the same run, and its main figures are in `runs/signoff.csv`. The
-design is not signed off: the verdict is SIGNOFF OPEN, with 28 checks passed
-and none failed. Only the goals check misses, on the power virus's lookup
-rate, with its row in `signoff/pending`.
+design is not signed off: the verdict is SIGNOFF FAIL, with 28 checks passed
+and slack failed, by -10.7 ps of hold on one scan hop and -2.3 ps of setup
+on two memory-port input paths. Both misses have their rows in
+`signoff/pending`.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV, every mode | met in every mode, +3.2 ps at SS (sign-off) |
-| Hold | no negative slack at FF | met in every mode, +2.4 ps at FF and +7.4 ps at TT (sign-off; -7.1 ps at FF before the swap stage's hold repair) |
+| Core clock, setup | 1.25 ns at SS with OCV, every mode | miss by -2.3 ps at SS on 2 endpoints in func and mbist (`mem_load2_ready` to the load queue), met in shift (sign-off) |
+| Hold | no negative slack at FF | miss by -10.7 ps at FF on one scan hop in every mode; +5.4 ps at TT and +3.4 ps at SS (sign-off) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
-| Fill bus toggle in the power virus | 48 to 52% | 50.01% (`+test=power_virus`) |
-| Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 2.6 (miss, a limit of the frozen RTL); inserts, drains and forwards 1.0 |
-| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,091 synthesised (flat, TABLE_DEPTH 24); 78,606 logic cells on the final database |
+| Fill bus toggle in the power virus | 48 to 52% | 49.99% (`+test=power_virus`) |
+| Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 4.0 (1.0 on each port); inserts, drains and forwards 1.0; table full, no park |
+| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,232 synthesised (flat, TABLE_DEPTH 24); 79,117 logic cells on the final database |
 | TABLE_DEPTH | 24 to 48 | 24 |
 | Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
 | Starting utilisation | 54% | 54.0%, 61.1% on the final database |
-| SLVT share | at most 25% of cells | 6.5% (5,081 of 78,606 logic cells) (`make cell-report`) |
+| SLVT share | at most 25% of cells | 8.7% (6,899 of 79,117 logic cells) (`make cell-report`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
 | Coverage | 90% of lines and branches | passes (sign-off `coverage`) |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (sign-off `mutants`), five survivors (`runs/mutants.rst`) |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 and 17 of 20 (sign-off `mutants`), five survivors (`runs/mutants.rst`) |
 | Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation of the final netlist (`gatesim`, 24 of 24 runs) |
-| Power on the virus workload | | 33.5 mW at TT, 800 MHz (sign-off `power`; estimate, on the specification's SRAM power) |
-| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.08%, VSS 1.20% (sign-off `ir`; estimate, on the specification's SRAM power) |
-| Routing | signals on M1 to M7, clean | M2 to M7, 802,391 um, no marker after the second route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
+| Power on the virus workload | | 35.2 mW at TT, 800 MHz, macros 14.2 mW (sign-off `power`; estimate, on the specification's SRAM power) |
+| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.33%, VSS 1.18% (sign-off `ir`; estimate, on the specification's SRAM power) |
+| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the ECO route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
 | DRC | no class of error beyond a stock block's | passes (sign-off `drc`, on 48 windows of the die) |
-| Slew | at most 320 ps at SS | met, worst 304.4 ps at `_070490_/C` (sign-off `electrical`; 13 pins over in route_seventh, 671 in route_sixth) |
+| Slew | at most 320 ps at SS | met (sign-off `electrical`); the swap stage's flow SDC reads 384.4 ps at `scan_out[15]` |
 | Port buffers | every input meets a buffer first | passes (sign-off `electrical`) |
-| Clock-pin slew at typical | at most 60 ps | passes (sign-off `clocks`); worst 51.3 ps of 13,006 pins (`make clock-report-final`) |
-| Port registers | within 62.5 ps of the mean clock arrival at every corner | 44.2 ps at SS (`make clock-report-final`) |
-| Clock tree, final, extracted | | mean insertion 438.7 / 312.5 / 241.0 ps and flop skew 192.8 / 135.0 / 101.7 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
+| Clock-pin slew at typical | at most 60 ps | passes (sign-off `clocks`), worst 51.0 ps (`make clock-report-final`) |
+| Port registers | within 62.5 ps of the mean clock arrival at every corner | 40.5 ps at SS (`make clock-report-final`) |
+| Clock tree, final, extracted | | mean insertion 418.3 / 298.4 / 230.6 ps and flop skew 154.7 / 102.2 / 72.0 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
 | Timing abstract | equal to the flat block | 2,546 ports within 1.0 ps at each corner (`make check-abstract`) |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; sign-off `sdc`, `constrained` and `exceptions` pass |
 
 ## Status
 
-The design is not signed off. Release 1.0 has not been declared: the power
-virus's lookup rate misses its goal, and that needs an RTL change. The flow
-runs from an empty build folder to a clean routed database, GDS, the views
-and a whole `signoff run`; with the buffered ECO and its second route that
-is about 7 h 30 min on this machine: route_sixth's stages up to its detailed
-route (3 h 12 min) and extraction (5 min), the ECO and its route (2 h 57 min
-on 14 threads), the second extraction (5 min), the swap stage (7 min 30 s),
-finish (7 min), views (4 min 30 s) and the whole `signoff run` (54 min).
-That is over the six hours aimed at. Our own checks and the IR maps take
-about 16 minutes more (stage times in `runs/vt_repair.rst`).
+The design is not signed off and release 1.0 has not been declared. Run
+`share_first` missed on slack alone: hold by -10.7 ps at FF on one scan hop
+and setup by -2.3 ps at SS on two input paths of a memory port's load
+queue. Every other check of the whole `signoff run` passes, the power virus
+now meets its rates, and IR drop on that workload is 1.33% and 1.18%.
+
+The flow runs from an empty build folder to a clean routed database, GDS,
+the views and a whole `signoff run` in about 5 h 10 min on this machine
+(stage times in `runs/share_first.rst`), under the six hours aimed at. The
+first detailed route stops after iteration 0, since its wires only feed the
+ECO's extraction and the ECO routes every net again. Our own checks and the
+IR maps take about 16 minutes more.
 
 Closed:
-- The full RTL at TABLE_DEPTH 24, frozen at commit 447d46d, the twelve bench
-  runs written from the interface specification with coverage and both
-  mutant bars met, and two Murphi models (`make model`).
+- The RTL at TABLE_DEPTH 24 with the hold share (frozen at 447d46d, changed
+  once at f2f15ae), the twelve bench runs written from the interface
+  specification with coverage and both mutant bars met, and two Murphi
+  models of the ordering rules with the share (`make model`).
+- The power virus at its rates: 4.0 lookups, 1.0 inserts, drains and
+  forwards a cycle against a full table, with no park.
 - The constraints by mode, the flow with its own stage and floorplan checks,
   sixteen scan chains ordered by clock leaf, the clock tree with port
   register latencies, global route with no overflow, fill, GDS and the views.
-- Detailed routing: the router's own schedule ends with no marker on both
-  routes, and sign-off's routing, lvs (no short, no open net), drc and
-  parasitics pass.
-- Post-route ECO with buffers (`flow/eco.tcl`): on the first route's
-  extraction it adds port buffers, splits clock leaf nets over the slew
-  bound, repairs slew, setup and hold, legalises only the new and changed
-  cells and routes the block again from its guides. A trial showed that the
-  router, in a session of its own, reworks the whole die even when only two
-  nets changed, so the block is routed again in full.
-- The swap stage (`flow/eco_swap.tcl`, `flow/vt_fix.tcl`,
-  `flow/eco_apply.tcl`) times the second route on its own extraction at SS,
-  TT and FF and repairs setup, slew and hold by threshold voltage swaps
-  alone, which keep every wire: 33 cells, 14 of them clock cells on the
-  capture registers' own branches of the tree.
-- Timing: setup met at SS in every mode (+3.2 ps), hold met at FF and TT in
-  every mode (+2.4 ps at FF), no pin over the slew or capacitance limit,
-  every input behind a port buffer, and clock-pin slew at typical under
-  60 ps, so sign-off's slack, electrical and clocks checks pass.
+- Detailed routing: the ECO's route ends with no marker, and sign-off's
+  routing, lvs (no short, no open net), drc and parasitics pass.
+- Post-route ECO with buffers (`flow/eco.tcl`) on the first route's
+  extraction, read in sign-off's order: port buffers, clock leaf nets over
+  the slew bound split or given a buffer, slew, setup and hold repair, then
+  the block routed again. The swap stage (`flow/eco_swap.tcl`,
+  `flow/vt_fix.tcl`, `flow/eco_apply.tcl`) then repairs what it can by
+  threshold voltage swaps alone.
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
   (`runs/grid_top_layers.rst`), and the current through each bump
-  (`make bump-currents`, which checks that each rail's sources add up to its
-  power over the supply voltage; table in `doc/integration.rst`).
-- The GDS holds every shape of the database.
+  (`make bump-currents`; table in `doc/integration.rst`, from run vt_repair).
 - Hand-off views from `make views`: LEF, Liberty at SS, TT and FF (each in a
   run of its own), netlists, SPEF and the SDC of each mode; the LEF and
   Liberty are committed under `views/` and held to the build by sign-off
   `rebuilt`.
-- In the whole `signoff run`: lock, rebuilt, size, placement, structure, design, grid, macros, bench, coverage, equiv, crossings, lvs, parasitics, electrical, slack, corners, power, gatesim, drc, mutants, ir, rtl, routing, exceptions, clocks, constrained and sdc.
-- Our own checks on the final database: scan shift through all
-  sixteen chains, the four-state run on RTL and on the final netlist, the
-  cell report (78,606 logic cells, SLVT 6.5%, utilisation 61.1%), the clock
+- In the whole `signoff run`: lock, rebuilt, size, placement, structure,
+  design, grid, macros, bench, coverage, equiv, crossings, lvs, parasitics,
+  electrical, corners, power, gatesim, drc, mutants, ir, rtl, routing,
+  exceptions, clocks, constrained, sdc and goals.
+- Our own checks on the final database: scan shift through all sixteen
+  chains, the four-state run on RTL and on the final netlist, the cell
+  report (79,117 logic cells, SLVT 8.7%, utilisation 61.1%), the clock
   report at SS, TT and FF, the abstract check (2,546 ports within 1.0 ps at
-  each corner), the LEF pin check (2,550 pins) and the bump currents (47.89
-  mA on each rail against 47.86 mA), each shown failing on a spoiled input.
+  each corner), the LEF pin check (2,550 pins) and the bump currents (50.24
+  mA on each rail against 50.29 mA), each shown failing on a spoiled input.
   The cell report's densest 10 um bin is 100.0% at (122, 163) um.
-- CI (`.ci/run`) passed in 20.6 minutes on a clean checkout of commit
-  a7d8651 with an empty HOME (exit status 0; its test half gave SIGNOFF
-  PARTIAL with 4 checks passed, and its flow half passed placement,
-  exceptions, constrained and sdc). Its flow half now takes 14 threads once
-  the test half is done, which took global placement from 10.5 to 8.9
-  minutes; it was 27.9 minutes before.
+- CI (`.ci/run`) passed on a clean checkout of commit 08f4c99 with an empty
+  HOME (exit status 0), beside the ECO's route at low priority. The
+  commits after it add a bench case to the forward run, the views, the run
+  record and documents.
 
 Open, with its figure in `signoff/pending`:
-- Power-virus lookups, 2.6 a cycle against 3.8: the hold queue ties the load
-  window to 4 vectors a stream, and the RTL is frozen. Reaching the goal
-  needs an RTL change and the whole flow again. A bench trial with the window
-  widened to 8 alone gave 2.79 and tripped the hold and load queues' own
-  assertions, which are sized to the window (`runs/lookup_window_trial.rst`).
+- Hold -10.7 ps at FF on the scan hop into
+  `u_desc.g_dim[0].offset_inverted[8]`, whose capture clock branch the swap
+  stage had already made as fast as it may. A hold buffer needs a routed
+  net, so it is the ECO's work in the next run.
+- Setup -2.3 ps at SS on two paths from `mem_load2_ready` into the load
+  queue, where the swap stage had timed +0.25 ps. The difference was not
+  traced.
 
 Open, not in `signoff/pending`:
-- The clean flow takes about 7 h 30 min, over the six hours aimed at; the
-  first route only feeds the ECO's extraction and could stop earlier, which
-  has not been tried.
-- The ECO stage (`flow/eco.tcl`) reads the SDC before the first route's
-  parasitics, so its port budgets count from a register chosen on unwired
-  timing; the swap and finish stages now read them in sign-off's order.
-  Changing the ECO stage reruns it and its route, which has not been done.
-- Flop skew at SS is 192.8 ps (sign-off `clocks` figure): the latest
-  registers sit behind both the clock tree stage's and the ECO's split of
-  the same leaf nets (`runs/vt_repair.rst`).
+- The global route's setup after repair (-32.8 ps, TNS -2.69 ns) is worse
+  than the old RTL's (-22.9 ps), on the same path groups, which were not
+  traced further. The ECO closed setup on the routed extraction.
+- The integration notes' bump table, reference register latencies and
+  abstract limits still give run vt_repair's figures, from the old RTL.
+  The IR maps in `runs/` are this run's.
 - 2,329 hold buffers on input paths (`make input-hold-report`, route_sixth):
-  the registers that capture the store data, descriptor and fill bus inputs
-  are clocked up to 50 ps after the mean arrival that the input delays count
-  from. Clocking them early in the tree was not tried.
+  clocking the input registers early in the tree was not tried.
 - Global route skips repair_timing's last-gasp pass, which crashed on this
   machine.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
@@ -208,7 +196,7 @@ models need Debian's `rumur` package.
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and the first detailed route (iteration 0 only, for the ECO's extraction) |
 | `make eco`, `make swap`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, then fill, GDS and the final netlist |
-| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `vt_repair`) |
+| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `share_first`) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
 | `make ir-maps`, `make bump-currents` | the IR map of each rail and the current through each bump, from the sign-off run (`make bump-currents-bad` shows the balance check failing) |
