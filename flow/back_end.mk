@@ -8,7 +8,7 @@ VIEW_MODES := func shift mbist
 VIEWS := $(BUILD)/views
 MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdu_$(mode).sdc)
 
-.PHONY: scan cts grt route eco swap final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
+.PHONY: scan cts grt route eco swap patch final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks update-views \
         check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents bump-currents-bad input-hold-report
@@ -19,6 +19,7 @@ grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 swap: $(BUILD)/9_swap.odb
+patch: $(BUILD)/9_patch.odb
 final: $(BUILD)/10_final.odb
 views: $(VIEWS)/mdu.lef $(VIEWS)/mdu.v $(VIEWS)/mdu_physical.v $(MODE_SDCS) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdu_$(corner).lib $(VIEWS)/mdu_$(corner).spef)
@@ -85,8 +86,30 @@ $(BUILD)/9_swap.odb: $(BUILD)/9_swap.inputs
 	$(OPENROAD) -log $(LOGS)/9_swap.log flow/eco_swap.tcl
 	$(OPENROAD) -log $(LOGS)/9_swap_apply.log flow/eco_apply.tcl
 
+# Hold buffers on the swapped database, with only the touched nets routed again
+# A stop on DRT-1231 (a pin of an untouched net left without an access point
+# by the kept wires) lists that pin, and the stage runs again with its net
+# taken up too, at most four times.
+$(BUILD)/9_patch.inputs: $(BUILD)/9_swap.odb $(BUILD)/9_eco.spef flow/config.tcl flow/eco_patch.tcl $(FLOW_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/9_patch.odb: $(BUILD)/9_patch.inputs
+	@mkdir -p $(LOGS)
+	rm -f $@
+	touch $(BUILD)/9_patch_access_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if $(OPENROAD) -log $(LOGS)/9_patch_$$attempt.log flow/eco_patch.tcl; then exit 0; fi; \
+	  grep -q 'DRT-1231' $(LOGS)/9_patch_$$attempt.log || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/9_patch_$$attempt.log | grep -o '[^ ]*/[^ ]*' | tr -d "'\"" \
+	    > $(BUILD)/9_patch_access_new.txt; \
+	  if grep -qxFf $(BUILD)/9_patch_access_pins.txt $(BUILD)/9_patch_access_new.txt; then \
+	    echo "patch: DRT-1231 again on a pin already listed"; exit 1; \
+	  fi; \
+	  cat $(BUILD)/9_patch_access_new.txt >> $(BUILD)/9_patch_access_pins.txt; \
+	done; exit 1
+
 # Fill, netlist, DEF, GDS, SDC, SPEF and the abstract
-$(BUILD)/10_final.inputs: $(BUILD)/9_swap.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
+$(BUILD)/10_final.inputs: $(BUILD)/9_patch.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.v $(BUILD)/10_final.gds $(BUILD)/10_final.spef $(BUILD)/10_views.sdc &: \

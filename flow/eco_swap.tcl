@@ -52,7 +52,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Threshold voltage swap
 # The kit's LVT, RVT and SLVT cells share their footprint and pins, so a swap
 # keeps every wire. Clock cells are dont_touch, so the tree keeps its
-# latencies. Nothing is swapped when setup is met.
+# latencies. Setup is repaired to 3 ps: with three corners loaded, the SDC
+# counts the port budgets from the register nearest the mean clock arrival
+# over all of them, while sign-off loads one corner at a time and takes the
+# register nearest that corner's mean. In run share_first this stage timed
+# mem_load2_ready to u_memport.g_load[2].u_queue.mem_line[4] at +0.25 ps at
+# the slow corner and sign-off at -2.30 ps, with the same wires and cells.
+set setup_margin 3
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -72,7 +78,7 @@ foreach inst [$block getInsts] {
 # The global router's callback on a swapped cell crashes unless the router
 # holds its routes, so it routes once here. Its guides are not used again.
 global_route -start_incremental
-repair_timing -setup -sequence "vt_swap" -setup_margin 0 -repair_tns 100 -max_iterations 200 \
+repair_timing -setup -sequence "vt_swap" -setup_margin $setup_margin -repair_tns 100 -max_iterations 200 \
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
@@ -83,6 +89,8 @@ print_slack "after swap"
 # take part in the hold repair: a faster buffer on the capture register's
 # own branch of the tree moves that register's clock earlier.
 source $flow_dir/vt_fix.tcl
+# The hold swaps keep setup at the slow corner to the same margin.
+set vt_fix::setup_floor $setup_margin
 set slew_swaps [vt_fix::repair_slew]
 print_slack "after slew swaps"
 set hold_swaps [vt_fix::repair_hold 3]
