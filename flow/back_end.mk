@@ -86,10 +86,11 @@ $(BUILD)/9_swap.odb: $(BUILD)/9_swap.inputs
 	$(OPENROAD) -log $(LOGS)/9_swap.log flow/eco_swap.tcl
 	$(OPENROAD) -log $(LOGS)/9_swap_apply.log flow/eco_apply.tcl
 
-# Hold buffers on the swapped database, with only the touched nets routed again
-# A stop on DRT-1231 (a pin of an untouched net left without an access point
-# by the kept wires) lists that pin, and the stage runs again with its net
-# taken up too, at most four times.
+# Hold buffers on the swapped database, routed again with every other wire kept
+# A trial stage that finishing does not read (runs/hold_patch.rst): the
+# router reworks the whole die and did not converge. A stop on DRT-1231 (a
+# pin of an untouched net left without an access point by the kept wires)
+# lists that pin, and the stage runs again with its net taken up too.
 $(BUILD)/9_patch.inputs: $(BUILD)/9_swap.odb $(BUILD)/9_eco.spef flow/config.tcl flow/eco_patch.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
@@ -109,7 +110,7 @@ $(BUILD)/9_patch.odb: $(BUILD)/9_patch.inputs
 	done; exit 1
 
 # Fill, netlist, DEF, GDS, SDC, SPEF and the abstract
-$(BUILD)/10_final.inputs: $(BUILD)/9_patch.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
+$(BUILD)/10_final.inputs: $(BUILD)/9_swap.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.v $(BUILD)/10_final.gds $(BUILD)/10_final.spef $(BUILD)/10_views.sdc &: \
