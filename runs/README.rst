@@ -159,6 +159,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 32,277 router markers; 24 DRC rules on 48 windows
      - 11,487 (13,360 with macros) at global route
+   * - `hold_patch <hold_patch.rst>`_, share_first's second route, swap stage with 3 ps of setup margin, trial hold patch (not converged), sign-off slack alone
+     - 10_final, GDS and views
+     - +3.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - -10.7 (sign-off, FF)
+     - 0
+     - share_first's wires; the patch route stalled at about 890 markers and was not used
+     - 13,477 um2 with macros at finish
    * - `share_first <share_first.rst>`_, hold share RTL, whole flow from an empty build folder, first route iteration 0 only, whole sign-off
      - 10_final, GDS and views
      - -2.3 (sign-off, SS)

@@ -31,13 +31,16 @@ macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
 come from the same run, and its main figures are in `runs/signoff.csv`. The
 design is not signed off: the verdict is SIGNOFF FAIL, with 28 checks passed
 and slack failed, by -10.7 ps of hold on one scan hop and -2.3 ps of setup
-on two memory-port input paths. Both misses have their rows in
-`signoff/pending`.
+on two memory-port input paths. Run `hold_patch` (`runs/hold_patch.rst`)
+then reran the stages after the second route at commit f45d2f4 with a setup
+margin in the swap stage, and `signoff run --only slack` on its final
+database gives setup +3.2 ps at SS and the same hold miss, which alone
+stays in `signoff/pending`. The setup and hold rows below are that run's.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV, every mode | miss by -2.3 ps at SS on 2 endpoints in func and mbist (`mem_load2_ready` to the load queue), met in shift (sign-off) |
-| Hold | no negative slack at FF | miss by -10.7 ps at FF on one scan hop in every mode; +5.4 ps at TT and +3.4 ps at SS (sign-off) |
+| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.2 ps at SS (sign-off `slack`, run hold_patch); run share_first missed by -2.3 ps |
+| Hold | no negative slack at FF | miss by -10.7 ps at FF on one scan hop in every mode (sign-off `slack`, runs share_first and hold_patch); +5.4 ps at TT and +3.4 ps at SS (share_first) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 49.99% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 4.0 (1.0 on each port); inserts, drains and forwards 1.0; table full, no park |
@@ -70,6 +73,17 @@ The design is not signed off and release 1.0 has not been declared. Run
 and setup by -2.3 ps at SS on two input paths of a memory port's load
 queue. Every other check of the whole `signoff run` passes, the power virus
 now meets its rates, and IR drop on that workload is 1.33% and 1.18%.
+
+The setup miss came from the swap stage timing three corners at once, where
+the SDC counts port budgets from another reference register than sign-off,
+which loads one corner at a time (2.55 ps apart on that path). The swap
+stage now repairs setup to 3 ps, and sign-off's `slack` check reads +3.2 ps
+at SS on run `hold_patch`'s database. The hold miss needs a buffer and a
+routed net. A trial stage (`make patch`, `flow/eco_patch.tcl`) adds the
+buffers on the routed database and routes again with every other wire kept,
+but the router reworked the whole die, stalled at about 890 markers and
+stopped twice on DRT-1231 at pins of untouched nets, so finishing does not
+read it.
 
 The flow runs from an empty build folder to a clean routed database, GDS,
 the views and a whole `signoff run` in about 5 h 10 min on this machine
@@ -123,12 +137,15 @@ Open, with its figure in `signoff/pending`:
 - Hold -10.7 ps at FF on the scan hop into
   `u_desc.g_dim[0].offset_inverted[8]`, whose capture clock branch the swap
   stage had already made as fast as it may. A hold buffer needs a routed
-  net, so it is the ECO's work in the next run.
-- Setup -2.3 ps at SS on two paths from `mem_load2_ready` into the load
-  queue, where the swap stage had timed +0.25 ps. The difference was not
-  traced.
+  net. The trial patch stage did not converge (`runs/hold_patch.rst`), so
+  the next try is a hold margin for such scan hops in the buffered ECO,
+  ahead of the second route.
 
 Open, not in `signoff/pending`:
+- No whole `signoff run` has passed on run `hold_patch`'s database; only its
+  `slack` check was run alone to completion. The other figures in the
+  table are run `share_first`'s, whose routed wires this database keeps
+  (it differs by threshold voltage swaps).
 - The global route's setup after repair (-32.8 ps, TNS -2.69 ns) is worse
   than the old RTL's (-22.9 ps), on the same path groups, which were not
   traced further. The ECO closed setup on the routed extraction.
@@ -195,7 +212,7 @@ models need Debian's `rumur` package.
 | `make place` | floorplan, scan flop swap, taps, power grid and placement |
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and the first detailed route (iteration 0 only, for the ECO's extraction) |
-| `make eco`, `make swap`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, then fill, GDS and the final netlist |
+| `make eco`, `make swap`, `make patch`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, hold buffers on the swapped database with the router run again on it, then fill, GDS and the final netlist |
 | `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `share_first`) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
