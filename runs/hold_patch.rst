@@ -5,8 +5,8 @@ This run starts from run share_first's second route (the ECO's database
 and its extraction, kept in the build folder because their inputs hash the
 same) and reruns the stages after it: the swap stage with a setup margin,
 then a trial hold patch stage, then finishing and the views, with
-``make views NUM_THREADS=14`` at commits 965946e and f45d2f4. No whole
-sign-off run was made on it.
+``make views NUM_THREADS=14`` at commits 965946e and f45d2f4. The whole sign-off
+run followed at commit 47b3fb6.
 
 Setup miss and its fix
 ----------------------
@@ -118,11 +118,27 @@ commit f45d2f4, with run share_first's pending rows::
 Setup now passes in every mode at SS, with +3.16 ps, and its pending row was
 removed. The hold miss is unchanged in func, shift and mbist.
 
+Whole sign-off run
+------------------
+
+``make signoff-run SIGNOFF_FLAGS=--record SIGNOFF_CORES=12 NUM_THREADS=2``
+at commit 47b3fb6, from 21:37 to 22:24 (beside the CI run and the slack run
+above for its first part), with the setup row still pending::
+
+    SIGNOFF FAIL mdu (not signed off): 28 passed; failed: slack; not
+    applicable: frozen, antenna, levels, faults, record
+    figures: ... power_mw=35.17 period_ns=1.25 setup_slack_ns=0.003157 hold_slack_ns=-0.010671
+
+Slack failed on the hold miss and on the setup row that no longer had a
+miss under it. Every other check passed, as in run share_first. Against
+share_first, ``runs/signoff.csv`` changed only in setup slack (-0.0023 to
++0.003157 ns) and power (35.1697 to 35.1698 mW), and the IR maps were
+redrawn from this run (VDD scale to 9.34 mV, VSS to 8.23 mV, as before).
+
 What was not run
 ----------------
 
-A whole ``signoff run --record`` was started on this database at commit
-47b3fb6, with the setup row still pending, and had not ended when this
-record was written. The other sign-off figures in the README are therefore
-still run share_first's, whose routed wires this database keeps. Our own
-checks were not run on it.
+Our own checks (scan shift, four-state, cell, clock, abstract, LEF pins and
+bump currents) were not rerun on this database. It keeps share_first's
+cells, placement and wires and differs by five more threshold voltage
+swaps, but that was not checked by running them.

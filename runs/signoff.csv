@@ -14,8 +14,8 @@ mdu,exceptions,18
 mdu,hold_slack_ns,-0.010671
 mdu,max_delays_ns,1.25
 mdu,period_ns,1.25
-mdu,power_mw,35.1697
-mdu,setup_slack_ns,-0.0023
+mdu,power_mw,35.1698
+mdu,setup_slack_ns,0.003157
 mdu,synth_cells,65232
 mdu,timed_endpoints,99816
 mdu,wire_length_um,802238

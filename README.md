@@ -142,10 +142,12 @@ Open, with its figure in `signoff/pending`:
   ahead of the second route.
 
 Open, not in `signoff/pending`:
-- No whole `signoff run` has passed on run `hold_patch`'s database; only its
-  `slack` check was run alone to completion. The other figures in the
-  table are run `share_first`'s, whose routed wires this database keeps
-  (it differs by threshold voltage swaps).
+- The whole `signoff run --record` on run `hold_patch`'s database (commit
+  47b3fb6) gave SIGNOFF FAIL with 28 checks passed and slack failed, on the
+  hold miss and on the setup row that was still pending when it started.
+  Its other figures equal run `share_first`'s bar power (35.17 mW), so the
+  table keeps share_first's. Our own checks were not rerun on this
+  database.
 - The global route's setup after repair (-32.8 ps, TNS -2.69 ns) is worse
   than the old RTL's (-22.9 ps), on the same path groups, which were not
   traced further. The ECO closed setup on the routed extraction.
