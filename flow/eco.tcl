@@ -25,19 +25,26 @@ read_db $::build_dir/9_route.odb
 file mkdir $::report_dir
 set reports $::report_dir
 
+source $::rc_tcl
+set_dont_use $::dont_use_cells
+set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+
 # Parasitics of the routed wires, from the extraction stage. The kit has one
 # set of extraction rules, so both corners read the same SPEF. They are read
 # ahead of the SDC, as sign-off reads them, since the SDC's port budgets
 # count from the register nearest the mean clock arrival on this timing.
+# The placement estimate underneath is what the resizer uses for every net
+# that the repair creates or changes. Without an estimate the resizer gives
+# such a net no parasitics, so it was timed with no wire. In run share_first
+# hold came out 35.7 ps below this stage's 8 ps margin on the new route, and
+# in route_seventh the swap stage traced its hold misses to registers behind
+# the clock leaf nets split here.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::build_dir/9_route.spef
 }
 set ::clock_tree_built 1
 read_sdc $::sdc_file
-
-source $::rc_tcl
-set_dont_use $::dont_use_cells
-set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
 
 proc print_slack {label} {
   puts [format "%s: setup %.1f ps, hold %.1f ps" $label \
@@ -203,6 +210,7 @@ foreach inst $clock_cells {
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200 -skip_buffer_removal -max_utilization 75
 repair_timing -hold -hold_margin 8 -max_utilization 75
 print_slack "after repair"
+report_parasitic_annotation
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_repair_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/9_eco_repair_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_eco_repair_drv.rpt
