@@ -159,6 +159,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 32,277 router markers; 24 DRC rules on 48 windows
      - 11,487 (13,360 with macros) at global route
+   * - `eco_estimate <eco_estimate.rst>`_, whole flow from an empty build folder with a placement estimate under the ECO's extraction, whole sign-off (SIGNOFF PASS)
+     - 10_final, GDS and views
+     - +3.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
+     - 13,521 um2 with macros at finish
    * - `hold_patch <hold_patch.rst>`_, share_first's second route, swap stage with 3 ps of setup margin, trial hold patch (not converged), sign-off slack alone
      - 10_final, GDS and views
      - +3.2 (sign-off, SS)

@@ -36,6 +36,10 @@ beat.
      - 27 of 30
      - 17 of 20
      - 7, 27, 97, 100, 110
+   * - commit 44ee2cd, the same RTL and bench (sign-off run eco_estimate)
+     - 28 of 30
+     - 17 of 20
+     - 7, 27, 97, 100, 110
 
 Mutant 94
 ---------

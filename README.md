@@ -14,83 +14,77 @@ ports, two store streams and a 24-entry disambiguation table.
 
 ![Routed layout: M2 to M7 signal routing, the M8 and M9 power grid, macro outlines](runs/routed.png)
 
-The routed layout of run `share_first` (`make routed-picture`, from the
+The routed layout of run `eco_estimate` (`make routed-picture`, from the
 GDS), drawn from M2 up, with the eight macros outlined. Its wires are those
-of the ECO's route, which ran the router's own schedule to no marker;
-sign-off's routing, lvs and drc checks pass on it.
+of the ECO's route, which ran the router's own schedule to no marker.
 
 ## Targets and results
 
-The figures come from run `share_first` (`runs/share_first.rst`): the RTL
-with the hold share (commit f2f15ae), taken by make from an empty build
-folder to the views at commits f2f15ae and 08f4c99, and the whole
-`signoff run --record` at commit ed1f561. Timing is from that run, on
-parasitics extracted from the routed layout, with setup at the slow corner
-(SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on the
-macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
+The figures come from run `eco_estimate` (`runs/eco_estimate.rst`): the
+block rebuilt by make from an empty build folder, to the first route at
+commit c987edc and from the ECO on with the change of commit ac8b773, and
+the whole `signoff run --record` at commit 44ee2cd. Timing is from that run,
+on parasitics extracted from the routed layout, with setup at the slow
+corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on
+the macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
 come from the same run, and its main figures are in `runs/signoff.csv`. The
-design is not signed off: the verdict is SIGNOFF FAIL, with 28 checks passed
-and slack failed, by -10.7 ps of hold on one scan hop and -2.3 ps of setup
-on two memory-port input paths. Run `hold_patch` (`runs/hold_patch.rst`)
-then reran the stages after the second route at commit f45d2f4 with a setup
-margin in the swap stage, and `signoff run --only slack` on its final
-database gives setup +3.2 ps at SS and the same hold miss, which alone
-stays in `signoff/pending`. The setup and hold rows below are that run's.
+verdict is SIGNOFF PASS at level `mdu`, with 29 checks passed and
+`signoff/pending` empty, and our own checks passed on the same database.
+Release 1.0 has not been declared, because this run was not a `make
+signoff` from a clean checkout (see Status).
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.2 ps at SS (sign-off `slack`, run hold_patch); run share_first missed by -2.3 ps |
-| Hold | no negative slack at FF | miss by -10.7 ps at FF on one scan hop in every mode (sign-off `slack`, runs share_first and hold_patch); +5.4 ps at TT and +3.4 ps at SS (share_first) |
+| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.2 ps at SS (sign-off `slack`) |
+| Hold | no negative slack at FF | met, +2.5 ps at FF in every mode; +9.3 ps at TT and +18.1 ps at SS (sign-off `slack`) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 49.99% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 4.0 (1.0 on each port); inserts, drains and forwards 1.0; table full, no park |
-| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,232 synthesised (flat, TABLE_DEPTH 24); 79,117 logic cells on the final database |
+| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,232 synthesised (flat, TABLE_DEPTH 24); 79,103 logic cells on the final database |
 | TABLE_DEPTH | 24 to 48 | 24 |
 | Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
-| Starting utilisation | 54% | 54.0%, 61.1% on the final database |
-| SLVT share | at most 25% of cells | 8.7% (6,899 of 79,117 logic cells) (`make cell-report`) |
+| Starting utilisation | 54% | 54.0%, 61.3% on the final database |
+| SLVT share | at most 25% of cells | 8.4% (6,654 of 79,103 logic cells) (`make cell-report`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
-| Coverage | 90% of lines and branches | passes (sign-off `coverage`) |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 and 17 of 20 (sign-off `mutants`), five survivors (`runs/mutants.rst`) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches (sign-off `coverage`) |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (sign-off `mutants`), five survivors (`runs/mutants.rst`) |
 | Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation of the final netlist (`gatesim`, 24 of 24 runs) |
-| Power on the virus workload | | 35.2 mW at TT, 800 MHz, macros 14.2 mW (sign-off `power`; estimate, on the specification's SRAM power) |
-| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.33%, VSS 1.18% (sign-off `ir`; estimate, on the specification's SRAM power) |
-| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the ECO route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
+| Power on the virus workload | | 35.3 mW at TT, 800 MHz, macros 14.2 mW (sign-off `power`; estimate, on the specification's SRAM power) |
+| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.35%, VSS 1.18% (sign-off `ir`; estimate, on the specification's SRAM power) |
+| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the ECO route's iteration 6; no short and no open net (sign-off `routing` and `lvs`) |
 | DRC | no class of error beyond a stock block's | passes (sign-off `drc`, on 48 windows of the die) |
-| Slew | at most 320 ps at SS | met (sign-off `electrical`); the swap stage's flow SDC reads 384.4 ps at `scan_out[15]` |
+| Slew | at most 320 ps at SS | met (sign-off `electrical`) |
 | Port buffers | every input meets a buffer first | passes (sign-off `electrical`) |
-| Clock-pin slew at typical | at most 60 ps | passes (sign-off `clocks`), worst 51.0 ps (`make clock-report-final`) |
-| Port registers | within 62.5 ps of the mean clock arrival at every corner | 40.5 ps at SS (`make clock-report-final`) |
-| Clock tree, final, extracted | | mean insertion 418.3 / 298.4 / 230.6 ps and flop skew 154.7 / 102.2 / 72.0 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
+| Clock-pin slew at typical | at most 60 ps | 52.5 ps (sign-off `clocks`, `make clock-report-final`) |
+| Port registers | within 62.5 ps of the mean clock arrival at every corner | 42.5 ps at SS (`make clock-report-final`) |
+| Clock tree, final, extracted | | mean insertion 419.8 / 299.2 / 231.1 ps and flop skew 160.5 / 109.1 / 79.2 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
 | Timing abstract | equal to the flat block | 2,546 ports within 1.0 ps at each corner (`make check-abstract`) |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; sign-off `sdc`, `constrained` and `exceptions` pass |
 
 ## Status
 
-The design is not signed off and release 1.0 has not been declared. Run
-`share_first` missed on slack alone: hold by -10.7 ps at FF on one scan hop
-and setup by -2.3 ps at SS on two input paths of a memory port's load
-queue. Every other check of the whole `signoff run` passes, the power virus
-now meets its rates, and IR drop on that workload is 1.33% and 1.18%.
+Run `eco_estimate` passes sign-off at level `mdu`: SIGNOFF PASS with 29
+checks passed, none pending, and every one of our own checks passes on its
+final database and fails on its spoiled input. Release 1.0 is not declared
+yet. The release needs one `make signoff` from a clean checkout of a single
+commit, recorded in `runs/`, and this run was built in two parts with the
+ECO change committed after the stage had used it.
 
-The setup miss came from the swap stage timing three corners at once, where
-the SDC counts port budgets from another reference register than sign-off,
-which loads one corner at a time (2.55 ps apart on that path). The swap
-stage now repairs setup to 3 ps, and sign-off's `slack` check reads +3.2 ps
-at SS on run `hold_patch`'s database. The hold miss needs a buffer and a
-routed net. A trial stage (`make patch`, `flow/eco_patch.tcl`) adds the
-buffers on the routed database and routes again with every other wire kept,
-but the router reworked the whole die, stalled at about 890 markers and
-stopped twice on DRT-1231 at pins of untouched nets, so finishing does not
-read it.
+The last miss of run `share_first`, -10.7 ps of hold at FF on a scan hop,
+came from the buffered ECO. It read the first route's extraction without a
+parasitic estimate, so the resizer timed every net that it created or
+changed with no wire, the split clock leaf nets among them, and hold on the
+new route came out up to 36 ps below what the ECO had repaired. With a
+placement estimate under the extraction, the second route reads hold
+-7.6 ps at FF, on a path that the swap stage can slow, and the swaps close
+it at +2.5 ps. The trial hold patch stage (`make patch`,
+`runs/hold_patch.rst`) is no longer needed, and finishing does not read it.
 
-The flow runs from an empty build folder to a clean routed database, GDS,
-the views and a whole `signoff run` in about 5 h 10 min on this machine
-(stage times in `runs/share_first.rst`), under the six hours aimed at. The
-first detailed route stops after iteration 0, since its wires only feed the
-ECO's extraction and the ECO routes every net again. Our own checks and the
-IR maps take about 16 minutes more.
+The flow runs from an empty build folder to the views in about 2 h 25 min
+on this machine, and the whole `signoff run` takes 23 minutes (stage times
+in `runs/eco_estimate.rst`). Our own checks and the IR maps take about 15
+minutes more.
 
 Closed:
 - The RTL at TABLE_DEPTH 24 with the hold share (frozen at 447d46d, changed
@@ -105,60 +99,41 @@ Closed:
 - Detailed routing: the ECO's route ends with no marker, and sign-off's
   routing, lvs (no short, no open net), drc and parasitics pass.
 - Post-route ECO with buffers (`flow/eco.tcl`) on the first route's
-  extraction, read in sign-off's order: port buffers, clock leaf nets over
-  the slew bound split or given a buffer, slew, setup and hold repair, then
-  the block routed again. The swap stage (`flow/eco_swap.tcl`,
-  `flow/vt_fix.tcl`, `flow/eco_apply.tcl`) then repairs what it can by
-  threshold voltage swaps alone.
+  extraction with a placement estimate under it, read in sign-off's order:
+  port buffers, clock leaf nets over the slew bound split or given a
+  buffer, slew, setup and hold repair, then the block routed again. The
+  swap stage (`flow/eco_swap.tcl`, `flow/vt_fix.tcl`, `flow/eco_apply.tcl`)
+  then repairs what is left by threshold voltage swaps alone.
+- Setup and hold in every mode at SS, TT and FF.
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
   (`runs/grid_top_layers.rst`), and the current through each bump
-  (`make bump-currents`; table in `doc/integration.rst`, from run vt_repair).
+  (`make bump-currents`; table in `doc/integration.rst`, from this run).
 - Hand-off views from `make views`: LEF, Liberty at SS, TT and FF (each in a
   run of its own), netlists, SPEF and the SDC of each mode; the LEF and
   Liberty are committed under `views/` and held to the build by sign-off
-  `rebuilt`.
-- In the whole `signoff run`: lock, rebuilt, size, placement, structure,
-  design, grid, macros, bench, coverage, equiv, crossings, lvs, parasitics,
-  electrical, corners, power, gatesim, drc, mutants, ir, rtl, routing,
-  exceptions, clocks, constrained, sdc and goals.
+  `rebuilt`. The integration notes give this run's bump currents, reference
+  register latencies and abstract limits.
 - Our own checks on the final database: scan shift through all sixteen
   chains, the four-state run on RTL and on the final netlist, the cell
-  report (79,117 logic cells, SLVT 8.7%, utilisation 61.1%), the clock
+  report (79,103 logic cells, SLVT 8.4%, utilisation 61.3%), the clock
   report at SS, TT and FF, the abstract check (2,546 ports within 1.0 ps at
-  each corner), the LEF pin check (2,550 pins) and the bump currents (50.24
-  mA on each rail against 50.29 mA), each shown failing on a spoiled input.
+  each corner), the LEF pin check (2,550 pins) and the bump currents (50.41
+  mA on each rail against 50.43 mA), each shown failing on a spoiled input.
   The cell report's densest 10 um bin is 100.0% at (122, 163) um.
-- CI (`.ci/run`) passed on a clean checkout of commit 08f4c99 with an empty
-  HOME (exit status 0), beside the ECO's route at low priority. The
-  commits after it add a bench case to the forward run, the views, the run
-  record and documents.
 
-Open, with its figure in `signoff/pending`:
-- Hold -10.7 ps at FF on the scan hop into
-  `u_desc.g_dim[0].offset_inverted[8]`, whose capture clock branch the swap
-  stage had already made as fast as it may. A hold buffer needs a routed
-  net. The trial patch stage did not converge (`runs/hold_patch.rst`), so
-  the next try is a hold margin for such scan hops in the buffered ECO,
-  ahead of the second route.
-
-Open, not in `signoff/pending`:
-- The whole `signoff run --record` on run `hold_patch`'s database (commit
-  47b3fb6) gave SIGNOFF FAIL with 28 checks passed and slack failed, on the
-  hold miss and on the setup row that was still pending when it started.
-  Its other figures equal run `share_first`'s bar power (35.17 mW), so the
-  table keeps share_first's. Our own checks were not rerun on this
-  database.
-- The global route's setup after repair (-32.8 ps, TNS -2.69 ns) is worse
-  than the old RTL's (-22.9 ps), on the same path groups, which were not
-  traced further. The ECO closed setup on the routed extraction.
-- The integration notes' bump table, reference register latencies and
-  abstract limits still give run vt_repair's figures, from the old RTL.
-  The IR maps in `runs/` are this run's.
+Open:
+- Release 1.0: one `make signoff` from a clean checkout, recorded with its
+  stage times.
+- Global route gave -36.7 ps of setup (TNS -1.97 ns) here and -32.8 ps in
+  run share_first on the same inputs, and both are worse than the old
+  RTL's -22.9 ps. Neither was traced. The ECO closes setup on the routed
+  extraction.
 - 2,329 hold buffers on input paths (`make input-hold-report`, route_sixth):
   clocking the input registers early in the tree was not tried.
 - Global route skips repair_timing's last-gasp pass, which crashed on this
   machine.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
+- CI took about 32 minutes on the previous machine, against the 20 aimed at.
 
 ## RTL freeze
 
@@ -215,7 +190,7 @@ models need Debian's `rumur` package.
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and the first detailed route (iteration 0 only, for the ECO's extraction) |
 | `make eco`, `make swap`, `make patch`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, hold buffers on the swapped database with the router run again on it, then fill, GDS and the final netlist |
-| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `share_first`) |
+| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `eco_estimate`) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
 | `make ir-maps`, `make bump-currents` | the IR map of each rail and the current through each bump, from the sign-off run (`make bump-currents-bad` shows the balance check failing) |
