@@ -128,8 +128,12 @@ Open:
   run share_first on the same inputs, and both are worse than the old
   RTL's -22.9 ps. Neither was traced. The ECO closes setup on the routed
   extraction.
-- 2,329 hold buffers on input paths (`make input-hold-report`, route_sixth):
-  clocking the input registers early in the tree was not tried.
+- 2,795 hold buffers on input paths at global route (`make
+  input-hold-report`, run eco_estimate). The registers that capture the
+  data inputs are clocked after the mean arrival from which the zero
+  minimum input delays count (store_data 8.5 to 65.6 ps, fill_in_data 9.4
+  to 52.8 ps, desc_data 14.0 to 18.1 ps at SS), which confirms the cause. Clocking them early in the tree
+  was not tried.
 - Global route skips repair_timing's last-gasp pass, which crashed on this
   machine.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
