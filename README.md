@@ -120,6 +120,9 @@ Closed:
   each corner), the LEF pin check (2,550 pins) and the bump currents (50.41
   mA on each rail against 50.43 mA), each shown failing on a spoiled input.
   The cell report's densest 10 um bin is 100.0% at (122, 163) um.
+- CI (`.ci/run`) passed on a clean checkout of commit feedff8 with an empty
+  HOME in 13 min 36 s on this machine, within the 20 minutes aimed at (it
+  took about 32 minutes on the previous machine, beside other runs).
 
 Open:
 - Release 1.0: one `make signoff` from a clean checkout, recorded with its
@@ -137,7 +140,6 @@ Open:
 - Global route skips repair_timing's last-gasp pass, which crashed on this
   machine.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
-- CI took about 32 minutes on the previous machine, against the 20 aimed at.
 
 ## RTL freeze
 
