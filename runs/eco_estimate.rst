@@ -101,8 +101,13 @@ Figures
      - setup +3.2 ps, hold +2.5 ps, 79 swaps
 
 Placement and the clock tree gave share_first's figures, but global route
-did not, on the same inputs and thread count. Where the two runs part inside
-the global route stage was not traced.
+did not, on the same inputs and thread count. A second global route from
+this run's clock tree database, in a separate work tree on the same machine
+and at 14 threads, wrote a database identical byte for byte, with the same
+figures in every repair round. The flow therefore repeats on one machine,
+and the difference came with the machine, which was replaced between the
+two runs. Where the two machines part inside the global route stage was
+not traced.
 
 Stage times
 -----------

@@ -128,9 +128,11 @@ Open:
 - Release 1.0: one `make signoff` from a clean checkout, recorded with its
   stage times.
 - Global route gave -36.7 ps of setup (TNS -1.97 ns) here and -32.8 ps in
-  run share_first on the same inputs, and both are worse than the old
-  RTL's -22.9 ps. Neither was traced. The ECO closes setup on the routed
-  extraction.
+  run share_first on the same inputs and another machine, and both are
+  worse than the old RTL's -22.9 ps. A repeat on this machine wrote the same
+  database byte for byte, so the flow repeats on one machine but not across
+  machines. Neither the difference nor the loss against the old RTL was
+  traced. The ECO closes setup on the routed extraction.
 - 2,795 hold buffers on input paths at global route (`make
   input-hold-report`, run eco_estimate). The registers that capture the
   data inputs are clocked after the mean arrival from which the zero
