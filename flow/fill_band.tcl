@@ -23,7 +23,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set fill_flops [lsort -unique $fill_flops]
+# One entry for each register, in name order. Sorting the handles would
+# order them by memory address, which changes from run to run, and the group's
+# order then changed the placement of the band.
+set by_name [dict create]
+foreach inst $fill_flops {
+  dict set by_name [$inst getName] $inst
+}
+set fill_flops [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 if {[llength $fill_flops] != $fill_ports} {
   error "found [llength $fill_flops] fill stage registers for $fill_ports fill_in ports"
 }

@@ -68,6 +68,11 @@ proc repair_round {round block reports} {
   # stops with RSZ-3006 when it cannot buffer a net ahead of a clock gate's enable.
   repair_design
   # Setup repair is held to 100 steps, and clock cells are dont_touch, as after the clock tree.
+  # It works on every violating endpoint. Repairing only the worst one
+  # (-repair_tns 0) left -40.9 ps at the end of the second round on a
+  # placement that differed from run eco_estimate's only in the order of the
+  # fill band; on the same clock tree database, the repair of every endpoint
+  # ended at -2.5 ps (runs/release.rst).
   set clock_cells [clock_cells $block]
   foreach inst $clock_cells {
     $inst setDoNotTouch 1
@@ -75,7 +80,7 @@ proc repair_round {round block reports} {
   # The last-gasp pass stopped the stage with an assertion in the journal of
   # the incremental global route (odb::dbDatabase::commitEco, first round),
   # so it is skipped here.
-  repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 100 -max_utilization 75 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 100 -max_utilization 75 -skip_last_gasp
   repair_timing -hold -hold_margin 6 -max_utilization 75
   print_slack "round $round, after repair"
   # Clock cells are FIRM while the repair buffers are legalised, so the tree

@@ -181,7 +181,12 @@ puts [format "scan reorder: %.0f um between flops before, %.0f um after" $wire_b
 
 # Buffers left without a load
 set removed 0
-set nets [lsort -unique $scan_old_nets]
+# in name order, since handles sort by memory address, which changes from run to run
+set by_name [dict create]
+foreach net $scan_old_nets {
+  dict set by_name [$net getName] $net
+}
+set nets [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 while {[llength $nets] > 0} {
   set nets [lassign $nets net]
   set loads 0

@@ -203,7 +203,11 @@ foreach order $chains {
     }
   }
 }
-set old_si_nets [lsort -unique $old_si_nets]
+set by_name [dict create]
+foreach net $old_si_nets {
+  dict set by_name [$net getName] $net
+}
+set old_si_nets [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 foreach net $old_si_nets {
   $net setDoNotTouch 0
 }
