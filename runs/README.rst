@@ -167,6 +167,30 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,521 um2 with macros at finish
+   * - `release attempt A <release.rst>`_, make signoff in a clean clone of 227e53a
+     - 8_grt, stopped at the gate
+     - -40.9 (global route)
+     - not recorded
+     - +4.9 (global route)
+     - 0
+     - not run
+     - 13,393 um2 with macros at global route
+   * - `early_capture <early_capture.rst>`_ trial 1, capture leaves moved to earlier tree nets, eco_estimate's scan database
+     - 8_grt
+     - -57.0 (global route)
+     - not recorded
+     - +0.7 (global route)
+     - 0
+     - not run
+     - not recorded
+   * - `early_capture <early_capture.rst>`_ trial 2, the same with limits
+     - 8_grt
+     - -26.8 (global route)
+     - -1.62 (global route)
+     - +6.0 (global route)
+     - 0
+     - not run
+     - not recorded
    * - `hold_patch <hold_patch.rst>`_, share_first's second route, swap stage with 3 ps of setup margin, trial hold patch (not converged), sign-off slack alone
      - 10_final, GDS and views
      - +3.2 (sign-off, SS)

@@ -109,6 +109,13 @@ and the difference came with the machine, which was replaced between the
 two runs. Where the two machines part inside the global route stage was
 not traced.
 
+Correction (``runs/release.rst``): the first release attempt, on this
+machine and from the same inputs, placed the fill band differently, because
+``flow/fill_band.tcl`` sorted database handles, which sort by memory address.
+A repeat of global route alone repeats, but the flow did not repeat from
+synthesis, so the difference from share_first need not have come with the
+machine. Commit d5f2391 orders those lists by name.
+
 Stage times
 -----------
 
