@@ -24,19 +24,19 @@ Clocks and resets
      - 1.25 ns
      - 10 ns
      - everything but the registers
-     - 302 to 478 / 222 to 341 / 175 to 263
+     - 298 to 476 / 220 to 339 / 176 to 260
    * - ``fabric_clk``
      - 2.5 ns
      - 10 ns
      - AHB-Lite slave and registers
-     - 258 to 328 / 192 to 243 / 154 to 194
+     - 255 to 325 / 189 to 239 / 152 to 190
 
 The two clocks have no phase relation. The insertion is the range of the
 rising edge through each tree as the Liberty abstract gives it
 (``min_clock_tree_path`` and ``max_clock_tree_path``). Sign-off
 allows 40 ps of setup and 10 ps of hold uncertainty at the block's clock
 pins, and holds every port register within 62.5 ps of the mean clock
-arrival (42.5 ps at SS in run ``eco_estimate``).
+arrival (41.3 ps at SS in the release run).
 
 Both resets are asynchronous active-low pins, each synchronised by two flops
 in its own domain and also in the other one. Hold each one low for at least
@@ -130,8 +130,8 @@ register is given under Views below. Sign-off drives every input with a
 clock latency left out, and have no hold requirement. In scan shift every
 port gets half of the 10 ns period.
 
-Inside the block, the worst hold slack at FF is +2.5 ps and the worst setup
-slack at SS +3.2 ps (sign-off, run ``eco_estimate``). A tile that times the
+Inside the block, the worst hold slack at FF is +3.1 ps and the worst setup
+slack at SS +3.4 ps (sign-off, release run). A tile that times the
 block flat, with both netlists and their parasitics in one session, can read
 hold inside the block a few picoseconds worse than the block read alone, so
 such a top should check the block's internal hold paths rather than assume
@@ -213,12 +213,12 @@ three points on each of those straps, 6 um apart and centred on the bump,
 each a 2 um square. Both layers are supply pins in the LEF abstract. M8 and
 M9 carry no signals.
 
-The currents below come from sign-off's static IR run of ``eco_estimate``
-(``signoff run`` at commit 44ee2cd) on the power-virus workload at the typical
+The currents below come from sign-off's static IR run of the release run
+(``signoff run`` at commit 9000361) on the power-virus workload at the typical
 corner and 800 MHz, 35.3 mW in all. ``make bump-currents`` sums, for each
 source square, the branch currents of sign-off's IR tables that cross its
 edge (the tables give each branch's current as a magnitude), and checks that
-each rail's sources add up to its power over the supply voltage: 50.41 mA
+each rail's sources add up to its power over the supply voltage: 50.42 mA
 against 50.43 mA on both rails. They are estimates, because the macros' power
 is the specification's SRAM model. The virus runs at its full rates, four
 lookups, one insert, one drain and one forward a cycle.
@@ -255,7 +255,7 @@ lookups, one insert, one drain and one forward a cycle.
      - 125, 25
      - 121.875 and 128.125
      - 6
-     - 9.99
+     - 10.00
    * - ``bump_2_2``
      - VDD
      - 125, 125
@@ -267,29 +267,29 @@ lookups, one insert, one drain and one forward a cycle.
      - 25, 75
      - 18.75, 25 and 31.25
      - 9
-     - 12.42
+     - 12.43
    * - ``bump_1_0``
      - VSS
      - 75, 25
      - 68.75, 75 and 81.25
      - 9
-     - 11.82
+     - 11.83
    * - ``bump_1_2``
      - VSS
      - 75, 125
      - 68.75, 75 and 81.25
      - 9
-     - 13.52
+     - 13.51
    * - ``bump_2_1``
      - VSS
      - 125, 75
      - 118.75, 125 and 131.25
      - 9
-     - 12.64
+     - 12.66
 
 The largest bump current is 13.5 mA, on the VSS bump at 75, 125.
 
-The static drop of that run is 1.35% (9.44 mV) on VDD and 1.18% (8.24 mV) on
+The static drop of that run is 1.35% (9.42 mV) on VDD and 1.18% (8.25 mV) on
 VSS, against the 2.4% that sign-off applies. These figures are estimates on
 the same model.
 
@@ -325,7 +325,7 @@ depends on its length.
 
 No chain changes clock, so there is no lockup latch. The chain order, flop
 by flop, is ``build/flow/7_scan_chains.txt``. On the final netlist of
-``eco_estimate`` our shift simulation (``make scan-shift``) passed 96 bits of
+the release run our shift simulation (``make scan-shift``) passed 96 bits of
 a pseudo-random pattern through every chain with no error.
 
 The memory BIST runs March C- with a solid and a checkerboard background,
@@ -337,7 +337,7 @@ cycles and stays high until the next start, and ``mbist_fail[j]`` is set when
 macro j returned a wrong word. Macros 0 to 3 are the forward copy and 4 to 7
 the drain copy.
 
-Sign-off's gate simulation of the final netlist of ``eco_estimate`` ran the
+Sign-off's gate simulation of the final netlist of the release run ran the
 testbench's two MBIST runs, each from four initial register states, and both
 passed:
 
@@ -395,23 +395,22 @@ An input has scalar setup and hold arcs to the rising edge of its clock pin,
 and an output has clock-to-output tables over its load, so the clock
 insertion is inside the arcs and the tile sees the block's clock pin alone.
 ``VDD`` and ``VSS`` appear as plain pins without arcs. Note these limits of
-the model, with figures from ``make check-abstract`` on run ``eco_estimate``:
+the model, with figures from ``make check-abstract`` on the release run:
 
 * It carries no derate, because ``write_timing_model`` sets the SDC's
-  derates aside. The 5% OCV and the macro's 10% take up to 65.9 ps of setup
-  and 51.9 ps of hold from a port's flat slack at SS, and 35.2 and 28.9 ps
+  derates aside. The 5% OCV and the macro's 10% take up to 65.6 ps of setup
+  and 53.0 ps of hold from a port's flat slack at SS, and 35.0 and 29.2 ps
   at FF. The tile must keep that margin at the block's ports or derate the
   arcs itself.
 * An output has one clock-to-output table, from the late arrival, which
   serves for hold too. The abstract therefore overstates hold at an output
-  by the spread between late and early arrival, up to 73.5 ps at SS and
-  40.0 ps at FF.
+  by the spread between late and early arrival, up to 73.1 ps at SS and
+  39.7 ps at FF.
 * An output's table adds its buffer's response to the load as if the load
   sat at the buffer. At the sign-off load of 10 fF the abstract's output
-  slack differs from the flat one by up to 27.2 ps for setup and 25.4 ps
-  for hold at SS, and 14.3 and 13.3 ps at FF. All but the last lie in the
-  group of the memory port's outputs (680 ps budget), and the last in the
-  fill outputs' (625 ps).
+  slack differs from the flat one by up to 26.8 ps for setup and 25.4 ps
+  for hold at SS, and 13.9 and 12.7 ps at FF, all in the group of the
+  memory port's outputs (680 ps budget).
 * The reset pins show plain setup arcs. In the SDC they are bounded by a
   maximum delay that leaves the clock latency out, which the tile must
   constrain itself.
@@ -421,7 +420,7 @@ pin, add the latency of the reference register to an input's budget and
 subtract it from an output's. These are the registers that the SDC names as
 reference pins, nearest the mean arrival at SS, and their late and early
 latency in ps with the SDC's 5% derate, read on the final database of run
-``eco_estimate`` in one session a corner:
+the release run in one session a corner:
 
 .. list-table::
    :header-rows: 1
@@ -432,15 +431,15 @@ latency in ps with the SDC's 5% derate, read on the final database of run
      - TT
      - FF
    * - ``core_clk``
-     - ``u_memport.g_load[2].u_queue.g_entry[2].stored_entry[33]``
-     - 449.7 / 389.9
-     - 322.3 / 280.0
-     - 250.9 / 218.3
+     - ``u_fill.fill_out_data[232]``
+     - 447.1 / 393.1
+     - 317.6 / 279.3
+     - 244.0 / 214.8
    * - ``fabric_clk``
-     - ``u_regs.u_fabric.counts[4]``
-     - 333.6 / 289.1
-     - 243.8 / 211.9
-     - 192.8 / 167.9
+     - ``u_regs.u_fabric.counts[165]``
+     - 331.0 / 286.7
+     - 241.3 / 209.7
+     - 190.5 / 166.0
 
 The SDC files are written by ``write_sdc`` from ``constraints/`` on the final
 database. Their budgets name those registers' clock pins, so they apply to
@@ -463,8 +462,8 @@ loads and derates above come from the same run. ``make check-lef-pins``
 holds the LEF's pins to the edges and layers of ``flow/pins.tcl``, the fill
 outputs to their inputs, the size to the die and the supply pins to the
 bump sources. Each check fails on a spoiled copy, and each stops on a
-missing file or a line it can't read. On the final database of
-``eco_estimate``:
+missing file or a line it can't read. On the final database of the
+release run:
 
 .. list-table::
    :header-rows: 1

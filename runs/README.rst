@@ -167,6 +167,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,521 um2 with macros at finish
+   * - `release <release.rst>`_ (attempt B), make signoff in a clean clone of d5f2391 from an empty build folder, sign-off at 9000361 (SIGNOFF PASS, release 1.0)
+     - 10_final, GDS and views
+     - +3.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
+     - 13,526 um2 with macros at finish
    * - `release attempt A <release.rst>`_, make signoff in a clean clone of 227e53a
      - 8_grt, stopped at the gate
      - -40.9 (global route)

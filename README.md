@@ -14,37 +14,40 @@ ports, two store streams and a 24-entry disambiguation table.
 
 ![Routed layout: M2 to M7 signal routing, the M8 and M9 power grid, macro outlines](runs/routed.png)
 
-The routed layout of run `eco_estimate` (`make routed-picture`, from the
-GDS), drawn from M2 up, with the eight macros outlined. Its wires are those
-of the ECO's route, which ran the router's own schedule to no marker.
+The routed layout of release 1.0 (`make routed-picture`, from the GDS),
+drawn from M2 up, with the eight macros outlined. Its wires are those of the
+ECO's route, which ran the router's own schedule to no marker.
 
 ## Targets and results
 
-The figures come from run `eco_estimate` (`runs/eco_estimate.rst`): the
-block rebuilt by make from an empty build folder, to the first route at
-commit c987edc and from the ECO on with the change of commit ac8b773, and
-the whole `signoff run --record` at commit 44ee2cd. Timing is from that run,
-on parasitics extracted from the routed layout, with setup at the slow
-corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on
-the macro and 40 ps of setup uncertainty. Bench, coverage and mutant figures
-come from the same run, and its main figures are in `runs/signoff.csv`. The
-verdict is SIGNOFF PASS at level `mdu`, with 29 checks passed and
-`signoff/pending` empty, and our own checks passed on the same database.
-Release 1.0 has not been declared, because this run was not a `make
-signoff` from a clean checkout (see Status).
+Release 1.0 is commit 9000361. Its figures come from the release run
+(`runs/release.rst`, attempt B): `make signoff NUM_THREADS=14
+SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit d5f2391
+built every stage from an empty build folder to the views. The LEF and
+Liberty abstracts that it wrote were committed as 9000361, and `make
+signoff` at 9000361 in the same clone ran the whole sign-off run, the IR
+maps and our own checks; no flow stage ran again, because no stage's input
+had changed. Commits d5f2391 and 9000361 hold the same RTL, constraints and
+flow. Timing is on parasitics extracted from the routed layout, with setup
+at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a
+10% derate on the macro and 40 ps of setup uncertainty. The verdict is
+SIGNOFF PASS at level `mdu`, with 28 checks passed and `signoff/pending`
+empty; `lock` had nothing to compare in the clone, and `signoff lock` in the
+working copy gives LOCK PASS. The run's main figures are in
+`runs/signoff.csv`.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.2 ps at SS (sign-off `slack`) |
-| Hold | no negative slack at FF | met, +2.5 ps at FF in every mode; +9.3 ps at TT and +18.1 ps at SS (sign-off `slack`) |
+| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.4 ps at SS in every mode (sign-off `slack`) |
+| Hold | no negative slack at FF | met, +3.1 ps at FF in every mode; +10.0 ps at TT and +14.0 ps at SS (sign-off `slack`) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 49.99% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 4.0 (1.0 on each port); inserts, drains and forwards 1.0; table full, no park |
-| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,232 synthesised (flat, TABLE_DEPTH 24); 79,103 logic cells on the final database |
+| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,232 synthesised (flat, TABLE_DEPTH 24); 79,144 logic cells on the final database |
 | TABLE_DEPTH | 24 to 48 | 24 |
 | Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
 | Starting utilisation | 54% | 54.0%, 61.3% on the final database |
-| SLVT share | at most 25% of cells | 8.4% (6,654 of 79,103 logic cells) (`make cell-report`) |
+| SLVT share | at most 25% of cells | 7.0% (5,540 of 79,144 logic cells) (`make cell-report`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches (sign-off `coverage`) |
@@ -52,39 +55,42 @@ signoff` from a clean checkout (see Status).
 | Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation of the final netlist (`gatesim`, 24 of 24 runs) |
 | Power on the virus workload | | 35.3 mW at TT, 800 MHz, macros 14.2 mW (sign-off `power`; estimate, on the specification's SRAM power) |
 | Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.35%, VSS 1.18% (sign-off `ir`; estimate, on the specification's SRAM power) |
-| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the ECO route's iteration 6; no short and no open net (sign-off `routing` and `lvs`) |
+| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the ECO route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
 | DRC | no class of error beyond a stock block's | passes (sign-off `drc`, on 48 windows of the die) |
 | Slew | at most 320 ps at SS | met (sign-off `electrical`) |
 | Port buffers | every input meets a buffer first | passes (sign-off `electrical`) |
-| Clock-pin slew at typical | at most 60 ps | 52.5 ps (sign-off `clocks`, `make clock-report-final`) |
-| Port registers | within 62.5 ps of the mean clock arrival at every corner | 42.5 ps at SS (`make clock-report-final`) |
-| Clock tree, final, extracted | | mean insertion 419.8 / 299.2 / 231.1 ps and flop skew 160.5 / 109.1 / 79.2 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
+| Clock-pin slew at typical | at most 60 ps | 49.2 ps (sign-off `clocks`, `make clock-report-final`) |
+| Port registers | within 62.5 ps of the mean clock arrival at every corner | 41.3 ps at SS (`make clock-report-final`) |
+| Clock tree, final, extracted | | mean insertion 420.1 / 299.0 / 230.8 ps and flop skew 161.6 / 107.0 / 75.7 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
 | Timing abstract | equal to the flat block | 2,546 ports within 1.0 ps at each corner (`make check-abstract`) |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; sign-off `sdc`, `constrained` and `exceptions` pass |
 
 ## Status
 
-Run `eco_estimate` passes sign-off at level `mdu`: SIGNOFF PASS with 29
-checks passed, none pending, and every one of our own checks passes on its
-final database and fails on its spoiled input. Release 1.0 is not declared
-yet. The release needs one `make signoff` from a clean checkout of a single
-commit, recorded in `runs/`, and this run was built in two parts with the
-ECO change committed after the stage had used it.
+Release 1.0 is commit 9000361, signed off at level `mdu`: SIGNOFF PASS with
+28 checks passed and none pending, and every one of our own checks passes on
+the same final database and fails on its spoiled input. The release run is
+recorded in `runs/release.rst`. Its flow stages ran from an empty build
+folder at commit d5f2391, whose flow, RTL and constraints 9000361 holds
+unchanged; 9000361 adds the abstracts that this build wrote. A `make
+signoff` from an empty build folder at 9000361 itself has not been run. A
+second clone of d5f2391 wrote the same databases through global route, byte
+for byte; the routes and the stages after them were not repeated.
 
-The last miss of run `share_first`, -10.7 ps of hold at FF on a scan hop,
-came from the buffered ECO. It read the first route's extraction without a
-parasitic estimate, so the resizer timed every net that it created or
-changed with no wire, the split clock leaf nets among them, and hold on the
-new route came out up to 36 ps below what the ECO had repaired. With a
-placement estimate under the extraction, the second route reads hold
--7.6 ps at FF, on a path that the swap stage can slow, and the swaps close
-it at +2.5 ps. The trial hold patch stage (`make patch`,
-`runs/hold_patch.rst`) is no longer needed, and finishing does not read it.
+The first release attempt, at commit 227e53a, stopped at the global route
+stage's gate with -40.9 ps of setup, where run eco_estimate had read
+-36.7 ps on the same inputs. The placement had changed: `flow/fill_band.tcl`
+sorted database handles, which sort by memory address, so the fill band's
+order changed from run to run. The fill band, scan stitch and scan reorder
+now order their lists by name (commit d5f2391), and the global route
+stage's setup repair now works on every violating endpoint instead of the
+worst alone, which ended at -2.5 ps instead of -40.9 ps on attempt A's clock
+tree database and at +0.1 ps in the release run.
 
-The flow runs from an empty build folder to the views in about 2 h 25 min
-on this machine, and the whole `signoff run` takes 23 minutes (stage times
-in `runs/eco_estimate.rst`). Our own checks and the IR maps take about 15
-minutes more.
+The flow ran from an empty build folder to the views in 2 h 37 min on 14
+threads, of which the ECO's route took 1 h 32 min; the whole `signoff run`
+took 25 minutes, and the IR maps and our own checks 11 minutes more
+(stage times in `runs/release.rst`).
 
 Closed:
 - The RTL at TABLE_DEPTH 24 with the hold share (frozen at 447d46d, changed
@@ -95,7 +101,8 @@ Closed:
   forwards a cycle against a full table, with no park.
 - The constraints by mode, the flow with its own stage and floorplan checks,
   sixteen scan chains ordered by clock leaf, the clock tree with port
-  register latencies, global route with no overflow, fill, GDS and the views.
+  register latencies, global route with no overflow and setup met on its
+  parasitics, fill, GDS and the views.
 - Detailed routing: the ECO's route ends with no marker, and sign-off's
   routing, lvs (no short, no open net), drc and parasitics pass.
 - Post-route ECO with buffers (`flow/eco.tcl`) on the first route's
@@ -103,44 +110,48 @@ Closed:
   port buffers, clock leaf nets over the slew bound split or given a
   buffer, slew, setup and hold repair, then the block routed again. The
   swap stage (`flow/eco_swap.tcl`, `flow/vt_fix.tcl`, `flow/eco_apply.tcl`)
-  then repairs what is left by threshold voltage swaps alone.
+  then repairs what is left by threshold voltage swaps alone. Run
+  eco_estimate traced the last hold miss of run share_first to the ECO's
+  missing parasitic estimate (`runs/eco_estimate.rst`); the trial hold
+  patch stage (`make patch`, `runs/hold_patch.rst`) is not used.
 - Setup and hold in every mode at SS, TT and FF.
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
   (`runs/grid_top_layers.rst`), and the current through each bump
-  (`make bump-currents`; table in `doc/integration.rst`, from this run).
+  (`make bump-currents`; table in `doc/integration.rst`, from the release
+  run).
 - Hand-off views from `make views`: LEF, Liberty at SS, TT and FF (each in a
   run of its own), netlists, SPEF and the SDC of each mode; the LEF and
   Liberty are committed under `views/` and held to the build by sign-off
-  `rebuilt`. The integration notes give this run's bump currents, reference
-  register latencies and abstract limits.
+  `rebuilt`. The integration notes give the release run's bump currents,
+  reference register latencies and abstract limits.
 - Our own checks on the final database: scan shift through all sixteen
   chains, the four-state run on RTL and on the final netlist, the cell
-  report (79,103 logic cells, SLVT 8.4%, utilisation 61.3%), the clock
-  report at SS, TT and FF, the abstract check (2,546 ports within 1.0 ps at
-  each corner), the LEF pin check (2,550 pins) and the bump currents (50.41
-  mA on each rail against 50.43 mA), each shown failing on a spoiled input.
-  The cell report's densest 10 um bin is 100.0% at (122, 163) um.
-- CI (`.ci/run`) passed on a clean checkout of commit feedff8 with an empty
-  HOME in 13 min 36 s on this machine, within the 20 minutes aimed at (it
-  took about 32 minutes on the previous machine, beside other runs).
+  report (79,144 logic cells, SLVT 7.0%, utilisation 61.3%), the clock
+  report at SS, TT and FF, the abstract check (2,546 ports within 1.0 ps at each corner), the LEF pin
+  check (2,550 pins, 66 of 66 supply sources) and the bump currents (50.42 mA on each rail against 50.43 mA), each shown failing
+  on a spoiled input. The cell report's densest 10 um bin is 100.0% at
+  (122, 163) um.
+- The flow repeats through global route on this machine (`runs/release.rst`).
+- CI (`.ci/run`) passed on a clean clone of commit 9000361 with an empty
+  HOME in 15 min 33 s on this machine, within the 20 minutes aimed at; its
+  first minutes ran beside the release run's own checks. Later commits
+  change only documents and run records.
 
 Open:
-- Release 1.0: one `make signoff` from a clean checkout, recorded with its
-  stage times.
-- Global route gave -36.7 ps of setup (TNS -1.97 ns) here and -32.8 ps in
-  run share_first on the same inputs and another machine, and both are
-  worse than the old RTL's -22.9 ps. A repeat on this machine wrote the same
-  database byte for byte, so the flow repeats on one machine but not across
-  machines. Neither the difference nor the loss against the old RTL was
-  traced. The ECO closes setup on the routed extraction.
-- 2,795 hold buffers on input paths at global route (`make
-  input-hold-report`, run eco_estimate). The registers that capture the
-  data inputs are clocked after the mean arrival from which the zero
-  minimum input delays count (store_data 8.5 to 65.6 ps, fill_in_data 9.4
-  to 52.8 ps, desc_data 14.0 to 18.1 ps at SS), which confirms the cause. Clocking them early in the tree
-  was not tried.
+- 2,823 hold buffers on input paths at the release run's global route
+  (`make input-hold-report`; 2,795 in run eco_estimate). The registers that
+  capture the data inputs are clocked after the mean arrival from which the
+  zero minimum input delays count (store_data 8.5 to 65.6 ps, fill_in_data
+  9.4 to 52.8 ps, desc_data 14.0 to 18.1 ps at SS). Two trials that moved
+  their clock leaves to earlier tree nets were not adopted
+  (`runs/early_capture.rst`): the first cut these buffers to 1,722 but lost
+  20 ps of setup at global route, and the second saved few. A tree of their
+  own, balanced to an earlier target, was not tried.
 - Global route skips repair_timing's last-gasp pass, which crashed on this
   machine.
+- The clock tree stage's database is not the same byte for byte from run to
+  run, and `optimize_mirroring` printed a wire length 0.2 um apart in two
+  runs; global route read both into the same database. Not traced further.
 - Five mutants survive, each with its reason in `runs/mutants.rst`.
 
 ## RTL freeze
@@ -198,7 +209,7 @@ models need Debian's `rumur` package.
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and the first detailed route (iteration 0 only, for the ECO's extraction) |
 | `make eco`, `make swap`, `make patch`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, hold buffers on the swapped database with the router run again on it, then fill, GDS and the final netlist |
-| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (run `eco_estimate`) |
+| `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (release run) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
 | `make ir-maps`, `make bump-currents` | the IR map of each rail and the current through each bump, from the sign-off run (`make bump-currents-bad` shows the balance check failing) |
