@@ -131,3 +131,4 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/back_end.mk
+include eco/eco.mk

@@ -219,3 +219,72 @@ the requirements and the specification alone.
      - ``FWD_CREDITS`` must be at least ``LOAD_WINDOW``, both eight.
      - Murphi message and pipeline models (deadlock with three window places
        and two credits)
+
+Release 1.1 review
+------------------
+
+The release 1.1 change (a write of one to ``STATUS`` bits 2:0 clears them)
+was reviewed against the requirements, the interface specification and the
+RTL patch in ``eco/rtl.patch``, by working the cases cycle by cycle. No fault
+was found in the function itself: the event wins over a clear in the same
+core cycle for all three bits, merged clears are ORed, the held handshake
+bits are steady for two core edges before they are sampled, and the new flops
+have no clock gate. The faults below were in the specification's text and
+were fixed there. Run names are those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write to ``STATUS`` captured during a fabric reset completes in the
+       second cycle after it, while the first handshake starts in the first.
+       The text said the clear goes with the first handshake.
+     - medium
+     - The clear goes with the second handshake, within 32 fabric cycles.
+     - ``resets`` (writes 0 to 7 cycles after a fabric reset, one captured
+       during it)
+   * - R2
+     - During and just after a core reset, ``STATUS`` shows the snapshot
+       from before the reset, so an error bit can read 1. The text said the
+       bits read 0.
+     - medium
+     - The bits follow the snapshot, and software waits for
+       ``STATUS.loaded`` before it trusts them.
+     - ``resets`` (core reset behind a clear, mid-traffic)
+   * - R3
+     - After a fabric reset ``STATUS`` reads 0 until the first snapshot, so
+       software that checks the bits at once skips a clear that was dropped.
+     - medium
+     - Software waits for ``STATUS.loaded`` to read 1, then checks and
+       clears again.
+     - ``resets`` (fabric reset behind an in-flight clear, 17 delays)
+   * - R4
+     - Store and credit errors have no counter, and ``DESC_ERRORS`` stops
+       while ``CTRL.count`` is clear, so an error between a read and a clear
+       can be hidden.
+     - medium
+     - The text states that only descriptor errors are counted, and only
+       while ``CTRL.count`` is set. A counter for the other two would change
+       the registers, which release 1.1 must not.
+     - ``desc_errors`` (descriptor sweep checks the count of every event)
+   * - R5
+     - A reset pulse shorter than two cycles of the other clock can be
+       missed by that domain's synchroniser, and a clear in flight is then
+       applied after the reset.
+     - medium
+     - The reset outcomes are stated for a pulse of at least four
+       ``fabric_clk`` cycles (10 ns), and the outcome of a shorter one.
+     - Specification text. No run drives a shorter pulse.
+   * - R6
+     - Wording: "written while ``STATUS.core_reset`` reads 1", the 1.0 row
+       on writes during a core reset, the 64-cycle rule with a new event,
+       and back-to-back writes with the handshake idle.
+     - low
+     - Each sentence restated as the RTL behaves.
+     - ``desc_errors`` (writes back to back and 0 to 15 cycles apart)

@@ -397,12 +397,54 @@ their outcome.
    * - Load and store accepted on the memory ports in one cycle
      - The order is free (see above).
    * - AHB-Lite access during a core reset
-     - Taken at once. A write is sent to the core when its reset ends, a
-       read returns the last snapshot of the counters and status.
+     - Taken at once. A write to ``CTRL`` or ``WATERMARK`` is sent to the
+       core when its reset ends, a read returns the last snapshot of the
+       counters and status.
    * - AHB-Lite access in the cycles while the fabric side is still in reset
      - The address phase is captured and the data phase is held with
        ``ahb_hreadyout`` low until the reset ends. The access is then
        performed.
+   * - ``STATUS`` clear applied in the core cycle of an error event of the
+       same kind (release 1.1)
+     - The event wins and the bit stays set. A descriptor error is also
+       counted in ``DESC_ERRORS`` while ``CTRL.count`` is set.
+   * - ``STATUS`` clear applied in the cycle in which a snapshot is taken
+       (release 1.1)
+     - The snapshot samples the bit before the clear and shows it set. The
+       next snapshot shows it clear, unless an event set it again.
+   * - Two writes to ``STATUS`` back to back (release 1.1)
+     - Both clears are applied. If the second comes before the handshake
+       that carries the first has started, they are merged into it.
+       Otherwise the second waits on the fabric side and is applied by the
+       next handshake.
+   * - ``STATUS`` clear written or in flight when a core reset is asserted
+       (release 1.1)
+     - A clear not yet sent is dropped, and so is a clear whose write data
+       phase ends while the fabric side still sees the core in reset. The
+       core reset clears the error bits in the core anyway. ``STATUS`` shows
+       the snapshot from before the reset until the first snapshot after it,
+       so software waits for ``STATUS.loaded`` to read 1 before it trusts the
+       error bits.
+   * - ``STATUS`` clear in flight when a fabric reset is asserted (release
+       1.1)
+     - A clear not yet sent is dropped with the rest of the fabric side's
+       state. A clear already sent is applied if the core takes the
+       handshake before the reset reaches the core through its
+       synchroniser, and is dropped otherwise. After the reset, ``STATUS``
+       bits 0 to 3 and 5 and the counters read 0 until the first snapshot
+       arrives. Software waits for ``STATUS.loaded`` to read 1, then checks
+       the error bits and writes the clear again if a bit is still set.
+   * - Write to ``STATUS`` in the first cycle after a reset ends (release
+       1.1)
+     - After a fabric reset, the write is performed like any captured or
+       first access. The first handshake, which carries the reset values of
+       ``CTRL`` and ``WATERMARK``, starts in the first cycle after the reset,
+       before any write can complete, so the clear goes with the second
+       handshake, still within 32 fabric cycles. After a core reset, a
+       write in the first cycle in which ``STATUS.core_reset`` reads 0 is
+       kept and sent. The core applies it to bits that the reset has
+       already cleared, so it only clears an error that came in the few
+       cycles since.
 
 Registers
 ---------
@@ -433,16 +475,18 @@ says. There are no wait states, except while the fabric side is in reset.
        ``TABLE_DEPTH``
    * - 0x08
      - ``STATUS``
-     - RO
+     - RO, bits 2:0 W1C
      - bit 0 ``desc_error``, bit 1 ``store_error``, bit 2
        ``credit_error``, bit 3 ``active`` (a kernel runs), bit 4
        ``core_reset`` (the core is in reset), bit 5 ``loaded`` (the core
-       holds the registers)
+       holds the registers). Writing 1 to bits 2:0 clears them from
+       release 1.1; in release 1.0 the register is read-only
    * - 0x0C
      - ``CONFIG``
      - RO
      - bits 7:0 ``TABLE_DEPTH``, 15:8 hold entries (16), 23:16
-       ``FWD_CREDITS``, 31:24 version (2)
+       ``FWD_CREDITS``, 31:24 version (3 from release 1.1, 2 in release
+       1.0)
    * - 0x10
      - ``DESC_ERRORS``
      - RO
@@ -481,6 +525,40 @@ load that would forward park until its store drains. Clearing ``CTRL.bypass``
 sends every load stream through the table. Clearing ``CTRL.count`` stops the
 counters. The counters are 32 bits, wrap, and are cleared by a core reset.
 The error bits are sticky and are cleared by a core reset.
+
+From release 1.1 software can also clear an error bit without a core reset,
+so that a running kernel is kept. A write to ``STATUS`` clears each of bits
+0 to 2 that is written as 1 and leaves those written as 0. Bits 3 to 5 ignore
+the write. The clear travels to the core on the same handshake as a write to
+``CTRL`` and is applied one core cycle after the core takes the handshake, so
+it lands within the same 32 fabric cycles. Every write to ``STATUS`` starts a
+handshake, which also sends ``CTRL`` and ``WATERMARK`` again unchanged.
+
+An error event of the same kind in the core cycle in which the clear is
+applied sets the bit again, so the event wins. The counters are never
+cleared by a write. Software that reads ``DESC_ERRORS`` before its clear and
+again afterwards therefore sees a descriptor error that came in between, even
+when the clear hid it from ``STATUS``, as long as ``CTRL.count`` is set. Store
+and credit errors have no counter, so one that comes between the read and the
+clear is hidden by the clear. A read of ``STATUS`` returns a snapshot, and a
+snapshot taken after the clear was applied shows the bit clear unless a new
+event set it. A read that starts 64 fabric cycles or more after the write's
+data phase sees the clear unless a new event set the bit again (32 cycles for
+the clear to land and 32 for the snapshot to follow).
+
+Clears are never lost, except through the resets described below. Clears
+written before the handshake that carries them starts are merged, so the core
+applies the OR of the bits written. A clear written while a handshake is
+under way, or in the cycle in which one starts, is held on the fabric side
+and sent with the next handshake, so it is applied after the first one. Two
+writes in consecutive transfers with the handshake idle therefore use two
+handshakes, because the first handshake starts in the data phase of the
+second write.
+
+The outcomes below for a clear against a reset hold for a reset pin asserted
+for at least four ``fabric_clk`` cycles (10 ns). A shorter pulse can be missed
+by the other domain's synchroniser, and a clear in flight may then be applied
+after the reset ends.
 
 A write reaches the core within 32 fabric cycles, and a counter or status read
 returns a snapshot at most 32 fabric cycles old. Writes to the core go through
