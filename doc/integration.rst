@@ -482,3 +482,21 @@ release run:
        their M9 pins
    * - ``check-lef-pins-bad``
      - fails as it must, on ``ahb_haddr[0]``, moved from M4 to M5
+
+Release 1.1
+-----------
+
+Release 1.1 changes two registers and nothing at the ports. A write to
+``STATUS`` now clears each of bits 2:0 (``desc_error``, ``store_error``,
+``credit_error``) written as 1, so software can clear an error without a
+core reset and keep the running kernel. ``CONFIG`` reads version 3. The
+interface specification gives the outcomes of a clear against an error
+event, a snapshot and each reset. Software that runs on both releases can
+tell them apart by the version and should wait for ``STATUS.loaded`` after
+any reset before it reads or clears the error bits.
+
+Release 1.1 is built as an ECO on release 1.0's layout, so its pins, outline
+and placement are those of release 1.0, with 32 cells added in free sites.
+Its views are not yet built (the ECO's route had not ended), so the tile
+integrates release 1.0's views from ``views/`` until release 1.1's are
+committed under ``views/release-1.1``.

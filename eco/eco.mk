@@ -56,9 +56,21 @@ eco-netlist: $(ECO)/1_netlist.odb
 $(ECO)/route.inputs: $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt $(BUILD)/9_eco.odb flow/config.tcl eco/route.tcl FORCE
 	$(stamp)
 
+# A stop on DRT-1231 lists that pin in access_pins.txt, and the stage runs
+# again with its net routed too. The list is kept between runs.
 $(ECO)/2_route.odb: $(ECO)/route.inputs
 	@mkdir -p $(ECO_LOGS)
-	$(OPENROAD) -log $(ECO_LOGS)/2_route.log eco/route.tcl
+	rm -f $@
+	touch $(ECO)/access_pins.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  if $(OPENROAD) -log $(ECO_LOGS)/2_route_$$attempt.log eco/route.tcl; then exit 0; fi; \
+	  grep -q 'DRT-1231' $(ECO_LOGS)/2_route_$$attempt.log || exit 1; \
+	  grep 'DRT-1231' $(ECO_LOGS)/2_route_$$attempt.log | sed 's/.*Pin \([^ ]*\) does not.*/\1/' > $(ECO)/access_new.txt; \
+	  if grep -qxFf $(ECO)/access_pins.txt $(ECO)/access_new.txt; then \
+	    echo "route: DRT-1231 again on a pin already listed"; exit 1; \
+	  fi; \
+	  cat $(ECO)/access_new.txt >> $(ECO)/access_pins.txt; \
+	done; exit 1
 
 $(ECO)/2_route.spef: $(ECO)/2_route.odb eco/extract.tcl
 	@mkdir -p $(ECO_LOGS)

@@ -33,6 +33,33 @@ foreach name $touched {
 }
 puts "route: [llength $touched] nets to route, wires of $taken taken up"
 
+# Pins without access
+# The router also stops on DRT-1231 on a few pins of untouched nets, whose
+# stored access point it rejects next to the kept wires (the same pin stops
+# a probe on release 1.0's database with pin access computed again). make
+# lists each such pin in access_pins.txt and runs the stage again, and the
+# pin's net is routed again too.
+set access_file $eco_dir/access_pins.txt
+if {[file exists $access_file]} {
+  set in [open $access_file]
+  foreach pin [split [string trim [read $in]] \n] {
+    if {$pin eq ""} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route: no cell for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: [$net getName] routed again for pin access at $pin"
+  }
+  close $in
+}
+
 # Access patterns
 # The threshold voltage swaps after the release 1.0 route changed masters
 # but kept each cell's stored access pattern, whose index belongs to the old

@@ -1,0 +1,166 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 lets software clear ``STATUS`` bits 2:0 by writing ones, without
+a core reset (interface specification, Registers). It is made as an ECO on
+release 1.0's final database (``build/flow/10_final.odb``), so that every
+cell, wire and filler that the change does not reach stays as signed off.
+Release 1.0's RTL, bench and flow scripts are unchanged, and ``make``
+still rebuilds and signs off release 1.0 first.
+
+The change
+----------
+
+The RTL, reference model and bench changes are the patches
+``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which
+``make eco-sources`` applies to a copy of the sources in
+``build/eco/src``. The fabric side decodes a write to word 2, holds the
+written bits 2:0 in ``clear_pending`` until the next handshake starts, and
+sends them in three new bits of ``cfg_data``. The core side registers them
+for one cycle in ``error_clear`` when it takes the handshake, and each
+sticky bit holds only while its clear is low, so an event in the same cycle
+still sets it. ``CONFIG`` reads version 3.
+
+The bench keeps its twelve runs. The ``desc_errors`` run gained the clears,
+the same-cycle sweep of a credit overflow against the clear and a sweep of a
+malformed descriptor, and back-to-back clears. The ``resets`` run gained a
+clear against each reset, mid-traffic, and a write in the first cycle after
+each reset ends. On the unpatched RTL with the patched bench and model,
+every run fails at its start on the version::
+
+    BENCH FAIL CONFIG reads 02081018 (core cycle 112, ...)
+
+With only the version raised to 3 in that RTL, two runs still fail, on the
+new checks::
+
+    desc_errors: store_error cleared: STATUS reads 00000027, expected 00000025
+    resets: clear written in the first cycle after a core reset: STATUS reads 00000024, expected 00000020
+
+These two failures were run once on staging copies outside the build, and
+are not repeated by ``make``.
+
+Netlist ECO
+-----------
+
+``eco/status_clear.tcl`` reads release 1.0's final database and adds the
+cells by hand. It finds every net it needs from the registers that the RTL
+names: the CTRL write decode for the phase flags, the reset term and
+``phase_word[9:2] == 0``, the handshake's send and its inverse on
+``cfg_data[0]``, the write data past its input buffers, ``cfg_take`` on the
+NAND2 of ``cfg_ack`` and its D, the net that only the ``CONFIG`` read data
+bits share, and the feedback term of each sticky flop. The script stops if
+any of these has another structure than expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - STATUS write decode
+     - INVx1, 2 AND4x1
+   * - ``pending`` set by the write
+     - OR2x2 in front of its D
+   * - ``clear_pending[2:0]``
+     - 3 scan flops, 3 each of NOR2x1, AND2x2, OA21x2
+   * - ``cfg_data[12:10]``
+     - 3 scan flops, 3 AOI22x1
+   * - ``CONFIG`` version 3
+     - AND2x2 on read data bit 24
+   * - ``error_clear[2:0]``
+     - 3 scan flops, 3 NOR2x1
+   * - Sticky bits
+     - AND2x2 on each feedback term
+
+That is 32 cells, 9 of them scan flops, and 64 nets touched. The six fabric
+flops share the clock leaf of ``cfg_data[0]``, and the three core flops that
+of ``cfg_ack``. Neither is behind a clock gate, as in the RTL.
+
+The new cells are placed by the detailed placer with every other cell
+locked, after the fillers in a window of 8 by 2.7 um around each target are
+taken out. The fillers that no new cell covers are put back with their
+names and places, and the finishing stage of the patched copy fills the
+gaps beside the new cells. Filling the whole die again would have renamed
+every filler, which the comparison with release 1.0 reads as removed and
+added cells.
+
+Each new flop is stitched in front of the nearest flop of its clock on one
+of that clock's shortest chains: the six fabric flops on chain 15 (344
+flops), and the three core flops on chains 12 to 14, which go from 846 to
+847 like chains 0 and 1. ``build/eco/7_scan_chains.txt`` lists the new
+order for the scan shift run.
+
+Route
+-----
+
+The hold patch trial (``runs/hold_patch.rst``) and a trial of route_sixth
+stopped on ``DRT-1231`` on pins of untouched nets. A probe on release 1.0's
+final database with seven nets taken up stopped the same way, 20% into
+iteration 0::
+
+    [ERROR DRT-1231] Pin u_regs.u_core.g_counter\[2\].u_counter.value\[28\]$_SDFF_PN0_/SE does not have access point
+
+In a session of its own the router computes pin access again with the old
+wires in place, and finds no access point on some pins. ``eco/route.tcl``
+therefore runs the router with ``-no_pin_access``, on the access patterns
+that release 1.0's route stored. The swap stage of release 1.0 changed the
+masters of 49 cells after its route, and their stored pattern indices
+belong to the old masters, so the router stopped on ``DRT-0218`` on their
+clock nets until those cells were routed with the masters that
+``build/flow/9_eco.odb`` gives them and swapped back afterwards. The new
+cells take the pattern that most placed cells of the same master,
+orientation and offset to the M1 and M3 tracks carry.
+
+The route ran at 14 threads with ``-no_pin_access`` on the 64 touched nets.
+It stopped again on the pin that stopped the probe, which keeps its stored
+access point but is still rejected next to the kept wires. The stage then
+ran with that pin's net (``scan_en_leaf_net_203``, a scan enable leaf) taken
+up as well, which ``make`` now does by itself for each pin that stops the
+router (``build/eco/access_pins.txt``, as the hold patch stage did). In that
+attempt iteration 0 passed the stopping point with no marker, and then
+reported markers::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 415 violations.
+    Completing 40% with 415 violations.
+
+The markers were not read: the report is written at the end of the route,
+which had not ended when this record was written. The stage was still in
+iteration 0 when the work landed, so the route, its timing, the finished
+database and the views of release 1.1 were not built.
+
+Function sign-off of the patched RTL
+------------------------------------
+
+``signoff run signoff/mdu_eco.toml --only lock,design,bench`` (``make
+eco-test``, also in CI) passes, with all twelve runs of the patched bench on
+the patched RTL. ``--only coverage,mutants`` was started on the patched RTL
+beside the route; coverage passed (3 of 3 items), and the mutants had not
+finished when the work landed.
+
+The patched RTL was synthesised by the copy's own flow (``make
+eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
+65,890 cells and 13,039 flops, nine flops more than release 1.0's 13,030.
+
+What is open
+------------
+
+- The ECO route has not ended (markers in iteration 0, not diagnosed).
+- Timing, slew and hold of the ECO database at every corner, and any repair
+  on the touched paths, were not run.
+- The finished database, GDS, SPEF, SDC, netlist, LEF and Liberty of release
+  1.1 were not built, so none are committed under ``views/release-1.1``, and
+  ``rebuilt`` will fail until they are.
+- No ``signoff run signoff/mdu_eco.toml`` beyond lock, design, bench and
+  coverage: ``equiv``, ``rtl``, ``gatesim`` with both MBIST runs, mutants,
+  ``frozen`` with its figures, the layout checks and IR at virus power were
+  not run. The bounds on ``cells_added`` and ``cells_removed`` are not set,
+  since the way sign-off counts the fillers has not been seen.
+- Our own checks on the ECO database (scan shift, four-state, cell report,
+  clock report, abstract and LEF pin checks, IR maps, bump currents) were not
+  run.
+- ``make signoff`` of both releases from a clean checkout was not run.
+- The bench does not pin the descriptor error and store error paths to the
+  exact cycle of a clear: a clear that beat a descriptor error in the same
+  cycle passed the bench in a trial, and there is no store error sweep.
+- The snapshot taken in the cycle of a clear is not checked at the pins,
+  only the 64-cycle rule.

@@ -67,6 +67,22 @@ working copy gives LOCK PASS. The run's main figures are in
 
 ## Status
 
+Release 1.1 is an ECO on release 1.0: a write of one to `STATUS` bits 2:0
+clears those error bits without a core reset, and `CONFIG` reads version 3
+(interface specification, Registers). It is not signed off. Its patches,
+netlist ECO, route, timing and finishing stages are in `eco/` and
+`eco/eco.mk`, with its own sign-off configuration `signoff/mdu_eco.toml`,
+and `make signoff` runs them after release 1.0's sign-off. At the last
+commit the patched RTL passes lock, design, bench and coverage
+(`make eco-test`, also in CI), and the netlist ECO adds 32 cells (9 scan
+flops) to release 1.0's final database. The ECO's route of the 64 touched
+nets was still in its first iteration, with 415 markers, when the work
+landed, so there is no release 1.1 database, no views and no whole sign-off
+run of it yet; `signoff/pending` lists this, and `runs/eco_release_1_1.rst`
+gives what ran and what did not. Release 1.0 is still built and signed off
+by the same `make signoff`, whose release 1.0 stages and scripts the ECO
+does not change.
+
 Release 1.0 is commit 9000361, signed off at level `mdu`: SIGNOFF PASS with
 28 checks passed and none pending, and every one of our own checks passes on
 the same final database and fails on its spoiled input. The release run is
