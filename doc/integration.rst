@@ -497,6 +497,6 @@ any reset before it reads or clears the error bits.
 
 Release 1.1 is built as an ECO on release 1.0's layout, so its pins, outline
 and placement are those of release 1.0, with 32 cells added in free sites.
-Its views are not yet built (the ECO's route had not ended), so the tile
+Its views are not yet built (the ECO's route is not clean), so the tile
 integrates release 1.0's views from ``views/`` until release 1.1's are
 committed under ``views/release-1.1``.

@@ -176,12 +176,12 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,526 um2 with macros at finish
    * - `eco_release_1_1 <eco_release_1_1.rst>`_, release 1.1 ECO on release 1.0's final database: 32 cells added, route of the 64 touched nets
-     - ECO route, iteration 0 not ended
+     - ECO route, stopped after iteration 0
      - not run
      - not run
      - not run
      - 0 (release 1.0's guides)
-     - 415 router markers at 40% of iteration 0
+     - 1,092 router markers after iteration 0, over the die
      - not recorded
    * - `release attempt A <release.rst>`_, make signoff in a clean clone of 227e53a
      - 8_grt, stopped at the gate

@@ -110,32 +110,108 @@ clock nets until those cells were routed with the masters that
 cells take the pattern that most placed cells of the same master,
 orientation and offset to the M1 and M3 tracks carry.
 
-The route ran at 14 threads with ``-no_pin_access`` on the 64 touched nets.
-It stopped again on the pin that stopped the probe, which keeps its stored
+These attempts ran ``eco/route.tcl`` by hand, outside ``make``, at 12 and
+then 14 threads, on ``build/eco/1_netlist.odb`` as the netlist stage wrote
+it. With ``-no_pin_access`` on the 64 touched nets, the route stopped again on the pin that stopped the probe, which keeps its stored
 access point but is still rejected next to the kept wires. The stage then
 ran with that pin's net (``scan_en_leaf_net_203``, a scan enable leaf) taken
-up as well, which ``make`` now does by itself for each pin that stops the
-router (``build/eco/access_pins.txt``, as the hold patch stage did). In that
-attempt iteration 0 passed the stopping point with no marker, and then
-reported markers::
+up as well. The make rule now does this by itself for each pin that stops
+the router (``build/eco/access_pins.txt``, as the hold patch stage did), but
+it has not been run through make. That
+attempt ran iteration 0 to its end in 23 min 34 s, beside CI and the
+mutants, and left markers spread over the die::
 
     Completing 20% with 0 violations.
     Completing 30% with 415 violations.
-    Completing 40% with 415 violations.
+    Completing 60% with 707 violations.
+    Completing 100% with 1036 violations.
+    [INFO DRT-0199]   Number of violations = 1092.
 
-The markers were not read: the report is written at the end of the route,
-which had not ended when this record was written. The stage was still in
-iteration 0 when the work landed, so the route, its timing, the finished
-database and the views of release 1.1 were not built.
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - M1
+     - M2
+     - M3
+     - M4 and up
+     - Vias
+   * - Metal spacing
+     - 317
+     - 577
+     - 5
+     - 0
+     - 0
+   * - Short
+     - 0
+     - 50
+     - 29
+     - 12
+     - 1
+   * - End of line and keep-out
+     - 0
+     - 27
+     - 3
+     - 7
+     - 0
+   * - Recheck
+     - 0
+     - 31
+     - 22
+     - 3
+     - 0
+   * - Cut spacing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8
+
+The markers grew as the workers went over the die, far from the 64 touched
+nets, and most are M1 and M2 spacing, as in the hold patch trial (about 885
+of them there). They lie on wires that release 1.0's own route left with no
+marker and that sign-off's DRC passed, so the router's checker reads the
+kept wires differently in a session of its own. Why was not traced. Its
+later iterations would rip up the nets beside each marker, which is the
+rework of the die that the ECO must avoid, so the route was stopped at the
+start of iteration 1 and not used. Total wire length after iteration 0 was
+804,763 um, 335 um more than release 1.0's 804,428 um.
 
 Function sign-off of the patched RTL
 ------------------------------------
 
 ``signoff run signoff/mdu_eco.toml --only lock,design,bench`` (``make
 eco-test``, also in CI) passes, with all twelve runs of the patched bench on
-the patched RTL. ``--only coverage,mutants`` was started on the patched RTL
-beside the route; coverage passed (3 of 3 items), and the mutants had not
-finished when the work landed.
+the patched RTL. ``--only coverage,mutants`` on the patched RTL, beside the
+route, passed too::
+
+    PASS  coverage     3 of 3 items passed, 153 s
+    PASS  mutants      2 of 2 items passed, 727 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 RTL
+   * - Lines covered
+     - 100%
+     - 100% (922 of 922)
+   * - Branches covered
+     - 99.4%
+     - 99.46% (368 of 370)
+   * - Mutants caught
+     - 28 of 30
+     - 28 of 30
+   * - Control mutants caught
+     - 17 of 20
+     - 18 of 20
+
+Survivor 100 of release 1.0 (``cfg_send`` stuck at 0 in the logic of
+``pending``) is caught now, by the back-to-back clears. Survivors 7, 27, 97
+and 110 remain, with their reasons in ``runs/mutants.rst``. No mutant of
+the draw falls in the new clear logic, so the mutants say nothing about it;
+it rests on the bench's own checks above.
 
 The patched RTL was synthesised by the copy's own flow (``make
 eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
@@ -144,14 +220,16 @@ eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
 What is open
 ------------
 
-- The ECO route has not ended (markers in iteration 0, not diagnosed).
+- The ECO route leaves 1,092 markers over the die after iteration 0, on
+  kept wires, and was stopped. Their cause was not traced, and no route of
+  the touched nets alone has been made.
 - Timing, slew and hold of the ECO database at every corner, and any repair
   on the touched paths, were not run.
 - The finished database, GDS, SPEF, SDC, netlist, LEF and Liberty of release
   1.1 were not built, so none are committed under ``views/release-1.1``, and
   ``rebuilt`` will fail until they are.
-- No ``signoff run signoff/mdu_eco.toml`` beyond lock, design, bench and
-  coverage: ``equiv``, ``rtl``, ``gatesim`` with both MBIST runs, mutants,
+- No ``signoff run signoff/mdu_eco.toml`` beyond lock, design, bench,
+  coverage and mutants: ``equiv``, ``rtl``, ``gatesim`` with both MBIST runs,
   ``frozen`` with its figures, the layout checks and IR at virus power were
   not run. The bounds on ``cells_added`` and ``cells_removed`` are not set,
   since the way sign-off counts the fillers has not been seen.

@@ -73,12 +73,13 @@ clears those error bits without a core reset, and `CONFIG` reads version 3
 netlist ECO, route, timing and finishing stages are in `eco/` and
 `eco/eco.mk`, with its own sign-off configuration `signoff/mdu_eco.toml`,
 and `make signoff` runs them after release 1.0's sign-off. At the last
-commit the patched RTL passes lock, design, bench and coverage
-(`make eco-test`, also in CI), and the netlist ECO adds 32 cells (9 scan
-flops) to release 1.0's final database. The ECO's route of the 64 touched
-nets was still in its first iteration, with 415 markers, when the work
-landed, so there is no release 1.1 database, no views and no whole sign-off
-run of it yet; `signoff/pending` lists this, and `runs/eco_release_1_1.rst`
+commit the patched RTL passes lock, design, bench (`make eco-test`, also in
+CI), coverage (100% of lines, 99.46% of branches) and mutants (28 of 30,
+18 of 20 in control), and the netlist ECO adds 32 cells (9 scan flops) to
+release 1.0's final database. The route of the 64 touched nets, with every
+other wire kept, left 1,092 markers over the die after its first iteration,
+on kept wires far from the change, and was stopped, so there is no release
+1.1 database, no views and no whole sign-off run of it yet; `signoff/pending` lists this, and `runs/eco_release_1_1.rst`
 gives what ran and what did not. Release 1.0 is still built and signed off
 by the same `make signoff`, whose release 1.0 stages and scripts the ECO
 does not change.
