@@ -151,8 +151,11 @@ Closed:
 - The flow repeats through global route on this machine (`runs/release.rst`).
 - CI (`.ci/run`) passed on a clean clone of commit 9000361 with an empty
   HOME in 15 min 33 s on this machine, within the 20 minutes aimed at; its
-  first minutes ran beside the release run's own checks. Later commits
-  change only documents and run records.
+  first minutes ran beside the release run's own checks. CI now also runs
+  lock, design and bench of release 1.1 (`make eco-test`); it passed on a
+  clean clone of commit a45be83 in 18 min 37 s, beside a router run for
+  part of that time. Later commits change only documents, run records and
+  the text of `signoff/pending`.
 
 Open:
 - 2,823 hold buffers on input paths at the release run's global route
