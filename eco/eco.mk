@@ -52,25 +52,18 @@ $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt $(ECO)/7_scan_chains.txt &: $(ECO)/netl
 
 eco-netlist: $(ECO)/1_netlist.odb
 
-# Route of the touched nets, with every other wire kept
-$(ECO)/route.inputs: $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt $(BUILD)/9_eco.odb flow/config.tcl eco/route.tcl FORCE
+# Route of the touched nets, with every other wire held as fixed wiring
+$(ECO)/route.inputs: $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt flow/config.tcl eco/route_hold.tcl eco/route_touched.tcl \
+                     eco/route_splice.tcl FORCE
 	$(stamp)
 
-# A stop on DRT-1231 lists that pin in access_pins.txt, and the stage runs
-# again with its net routed too. The list is kept between runs.
 $(ECO)/2_route.odb: $(ECO)/route.inputs
 	@mkdir -p $(ECO_LOGS)
 	rm -f $@
-	touch $(ECO)/access_pins.txt
-	for attempt in 1 2 3 4 5 6; do \
-	  if $(OPENROAD) -log $(ECO_LOGS)/2_route_$$attempt.log eco/route.tcl; then exit 0; fi; \
-	  grep -q 'DRT-1231' $(ECO_LOGS)/2_route_$$attempt.log || exit 1; \
-	  grep 'DRT-1231' $(ECO_LOGS)/2_route_$$attempt.log | sed 's/.*Pin \([^ ]*\) does not.*/\1/' > $(ECO)/access_new.txt; \
-	  if grep -qxFf $(ECO)/access_pins.txt $(ECO)/access_new.txt; then \
-	    echo "route: DRT-1231 again on a pin already listed"; exit 1; \
-	  fi; \
-	  cat $(ECO)/access_new.txt >> $(ECO)/access_pins.txt; \
-	done; exit 1
+	$(OPENROAD) -log $(ECO_LOGS)/2_route_hold.log eco/route_hold.tcl
+	$(OPENROAD) -log $(ECO_LOGS)/2_route_touched.log eco/route_touched.tcl
+	$(OPENROAD) -log $(ECO_LOGS)/2_route_splice.log eco/route_splice.tcl
+	rm -f $(ECO)/route_held.def
 
 $(ECO)/2_route.spef: $(ECO)/2_route.odb eco/extract.tcl
 	@mkdir -p $(ECO_LOGS)

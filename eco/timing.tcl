@@ -31,7 +31,7 @@ set summary [open $eco_dir/timing_summary.txt w]
 foreach corner {slow typical fast} {
   set setup [sta::worst_slack -max -scene $corner]
   set hold [sta::worst_slack -min -scene $corner]
-  set line [format "%s: setup %.2f ps, hold %.2f ps" $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  set line [format "%s: setup %.2f ps, hold %.2f ps" $corner $setup $hold]
   puts "timing: $line"
   puts $summary $line
   if {($corner eq "slow" && $setup < 0) || ($corner eq "fast" && $hold < 0)} {

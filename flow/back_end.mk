@@ -57,11 +57,18 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.inputs
 	$(OPENROAD) -log $(LOGS)/9_route.log flow/detail_route.tcl
 
 # Parasitics of the routed databases
-$(BUILD)/9_route.spef: $(BUILD)/9_route.odb flow/extract.tcl
+# They are stamped by content, since a SPEF carries the date of its extraction.
+$(BUILD)/9_route_extract.inputs: $(BUILD)/9_route.odb flow/extract.tcl FORCE
+	$(stamp)
+
+$(BUILD)/9_route.spef: $(BUILD)/9_route_extract.inputs
 	@mkdir -p $(LOGS)
 	EXTRACT_STAGE=9_route $(OPENROAD) -log $(LOGS)/9_extract.log flow/extract.tcl
 
-$(BUILD)/9_eco.spef: $(BUILD)/9_eco.odb flow/extract.tcl
+$(BUILD)/9_eco_extract.inputs: $(BUILD)/9_eco.odb flow/extract.tcl FORCE
+	$(stamp)
+
+$(BUILD)/9_eco.spef: $(BUILD)/9_eco_extract.inputs
 	@mkdir -p $(LOGS)
 	EXTRACT_STAGE=9_eco $(OPENROAD) -log $(LOGS)/9_eco_extract.log flow/extract.tcl
 

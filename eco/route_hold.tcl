@@ -1,0 +1,88 @@
+# Release 1.1 ECO route, part 1: every untouched net held as fixed wiring
+# A router session on the routed database reworks kept wires over the whole
+# die and stops on pins of untouched nets (DRT-1231), and a router session
+# that holds the kept nets as special nets in that database crashes while it
+# stores access points (signal 11 in dbITerm::setAccessPoint). The touched
+# nets are therefore routed in a scratch session read from a DEF in which
+# every other net is special wiring with exactly its routed shapes, and
+# eco/route_splice.tcl copies their wires back.
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/config.tcl
+
+read_lef $::tech_lef
+foreach lef $::cell_lefs {
+  read_lef $lef
+}
+read_lef $::macro_lef
+set eco_dir $::project_dir/build/eco
+read_db $eco_dir/1_netlist.odb
+set block [ord::get_db_block]
+
+# Touched nets and their guides
+set net_file [open $eco_dir/eco_nets.txt]
+set touched [dict create]
+foreach name [split [string trim [read $net_file]] \n] {
+  dict set touched $name 1
+}
+close $net_file
+
+set guide_file [open $eco_dir/route_touched.guide w]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0} {
+    error "route: $name has no guide"
+  }
+  puts $guide_file "$name\n("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $guide_file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $guide_file ")"
+}
+close $guide_file
+
+# Kept nets as special wiring
+set held 0
+set boxes 0
+set walker [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "route: [dict size $touched] nets to route, $held nets held as $boxes fixed shapes"
+write_def $eco_dir/route_held.def
