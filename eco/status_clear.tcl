@@ -77,8 +77,7 @@ proc load_pin {net inst} {
 set added {}
 proc add_cell {master name} {
   set name [string map {[ \\[ ] \\]} $name]
-  set cell [$::block findInst $name]
-  if {$cell ne "NULL"} {
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
     error "eco: $name exists already"
   }
   set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -86,8 +85,13 @@ proc add_cell {master name} {
   return $cell
 }
 
+# A net and a cell of the same name can't both stand in the Verilog netlist.
 proc add_net {name} {
-  set net [odb::dbNet_create $::block [string map {[ \\[ ] \\]} $name]]
+  set name [string map {[ \\[ ] \\]} $name]
+  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+    error "eco: $name exists already"
+  }
+  set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
   return $net
 }
@@ -113,7 +117,7 @@ proc gate {master name inputs} {
   foreach {pin net} $inputs {
     connect $cell $pin $net
   }
-  set out [add_net $name]
+  set out [add_net ${name}_out]
   connect $cell Y $out
   return $out
 }

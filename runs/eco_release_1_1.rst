@@ -92,90 +92,53 @@ order for the scan shift run.
 Route
 -----
 
-The hold patch trial (``runs/hold_patch.rst``) and a trial of route_sixth
-stopped on ``DRT-1231`` on pins of untouched nets. A probe on release 1.0's
-final database with seven nets taken up stopped the same way, 20% into
-iteration 0::
+Our first attempts ran the router on the ECO database itself, with the
+touched wires taken up. A fresh session computes pin access again with the
+old wires in place and stopped on pins of untouched nets, as it had in the
+hold patch trial and on a probe of release 1.0's own database::
 
     [ERROR DRT-1231] Pin u_regs.u_core.g_counter\[2\].u_counter.value\[28\]$_SDFF_PN0_/SE does not have access point
 
-In a session of its own the router computes pin access again with the old
-wires in place, and finds no access point on some pins. ``eco/route.tcl``
-therefore runs the router with ``-no_pin_access``, on the access patterns
-that release 1.0's route stored. The swap stage of release 1.0 changed the
-masters of 49 cells after its route, and their stored pattern indices
-belong to the old masters, so the router stopped on ``DRT-0218`` on their
-clock nets until those cells were routed with the masters that
-``build/flow/9_eco.odb`` gives them and swapped back afterwards. The new
-cells take the pattern that most placed cells of the same master,
-orientation and offset to the M1 and M3 tracks carry.
+With release 1.0's stored access patterns (``-no_pin_access``), and the
+net of that pin taken up too, iteration 0 ran for 23 min 34 s and left
+1,092 markers spread over the die, 894 of them M1 and M2 spacing on kept
+wires. Later iterations would have ripped up the nets beside each marker,
+which is the rework of the die that the ECO must avoid, so that route was
+stopped and not used.
 
-These attempts ran ``eco/route.tcl`` by hand, outside ``make``, at 12 and
-then 14 threads, on ``build/eco/1_netlist.odb`` as the netlist stage wrote
-it. With ``-no_pin_access`` on the 64 touched nets, the route stopped again on the pin that stopped the probe, which keeps its stored
-access point but is still rejected next to the kept wires. The stage then
-ran with that pin's net (``scan_en_leaf_net_203``, a scan enable leaf) taken
-up as well. The make rule now does this by itself for each pin that stops
-the router (``build/eco/access_pins.txt``, as the hold patch stage did), but
-it has not been run through make. That
-attempt ran iteration 0 to its end in 23 min 34 s, beside CI and the
-mutants, and left markers spread over the die::
+The route that stands holds every untouched net as fixed wiring. It runs
+in three sessions:
 
-    Completing 20% with 0 violations.
-    Completing 30% with 415 violations.
-    Completing 60% with 707 violations.
-    Completing 100% with 1036 violations.
-    [INFO DRT-0199]   Number of violations = 1092.
+#. ``eco/route_hold.tcl`` turns each untouched signal net of
+   ``build/eco/1_netlist.odb`` into a special net whose shapes are exactly
+   its routed segments and vias (79,719 nets, 1,728,985 shapes), writes the
+   touched nets' global route guides to a guide file, and writes a DEF.
+#. ``eco/route_touched.tcl`` reads that DEF and the guides in a scratch
+   session and runs the detailed router. It routes only the 64 regular
+   nets, and the special nets are fixed obstacles whose pins need no access.
+#. ``eco/route_splice.tcl`` copies the 64 new wires into the ECO database by
+   name and compares each copy with the routed wire, shape by shape. Every
+   other wire of the database is never read or written.
 
-.. list-table::
-   :header-rows: 1
+Holding the nets as special nets in the ECO database itself routed the same
+64 nets cleanly, but the router then crashed while it stored access points
+(signal 11 in ``dbITerm::setAccessPoint``), which is why the scratch session
+reads a DEF. The splice's comparison was seen to fail once, on a copy of
+``eco/route_splice.tcl`` that shifts one point of ``desc_error`` by 36 nm
+as it copies it::
 
-   * - Type
-     - M1
-     - M2
-     - M3
-     - M4 and up
-     - Vias
-   * - Metal spacing
-     - 317
-     - 577
-     - 5
-     - 0
-     - 0
-   * - Short
-     - 0
-     - 50
-     - 29
-     - 12
-     - 1
-   * - End of line and keep-out
-     - 0
-     - 27
-     - 3
-     - 7
-     - 0
-   * - Recheck
-     - 0
-     - 31
-     - 22
-     - 3
-     - 0
-   * - Cut spacing
-     - 0
-     - 0
-     - 0
-     - 0
-     - 8
+    Error: route_splice_shifted.tcl, 124 route: the copied wire of desc_error differs from the routed one
 
-The markers grew as the workers went over the die, far from the 64 touched
-nets, and most are M1 and M2 spacing, as in the hold patch trial (about 885
-of them there). They lie on wires that release 1.0's own route left with no
-marker and that sign-off's DRC passed, so the router's checker reads the
-kept wires differently in a session of its own. Why was not traced. Its
-later iterations would rip up the nets beside each marker, which is the
-rework of the die that the ECO must avoid, so the route was stopped at the
-start of iteration 1 and not used. Total wire length after iteration 0 was
-804,763 um, 335 um more than release 1.0's 804,428 um.
+The router's own lines from the make run::
+
+    route: 64 nets to route, 79719 nets held as 1728985 fixed shapes
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 748 um.
+    route: 64 wires copied
+
+The detailed route took 1 min 18 s at 14 threads, and the three sessions
+about 5 minutes. Only the 64 touched nets have new wires.
 
 Function sign-off of the patched RTL
 ------------------------------------
