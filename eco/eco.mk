@@ -53,17 +53,28 @@ $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt $(ECO)/7_scan_chains.txt &: $(ECO)/netl
 eco-netlist: $(ECO)/1_netlist.odb
 
 # Route of the touched nets, with every other wire held as fixed wiring
+# An attempt that stops on a pin without access point (DRT-1231) is
+# followed by another with that pin's net routed too.
 $(ECO)/route.inputs: $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt flow/config.tcl eco/route_hold.tcl eco/route_touched.tcl \
-                     eco/route_splice.tcl FORCE
+                     eco/route_splice.tcl eco/route_check.tcl FORCE
 	$(stamp)
 
 $(ECO)/2_route.odb: $(ECO)/route.inputs
 	@mkdir -p $(ECO_LOGS)
-	rm -f $@
-	$(OPENROAD) -log $(ECO_LOGS)/2_route_hold.log eco/route_hold.tcl
-	$(OPENROAD) -log $(ECO_LOGS)/2_route_touched.log eco/route_touched.tcl
-	$(OPENROAD) -log $(ECO_LOGS)/2_route_splice.log eco/route_splice.tcl
-	rm -f $(ECO)/route_held.def
+	rm -f $@ $(ECO)/route_access_pins.txt $(ECO_LOGS)/2_route_*
+	for attempt in 1 2 3 4 5 6; do \
+	  log=$(ECO_LOGS)/2_route_touched_$$attempt.log; \
+	  $(OPENROAD) -log $(ECO_LOGS)/2_route_hold_$$attempt.log eco/route_hold.tcl || { rm -f $@; exit 1; }; \
+	  if ! $(OPENROAD) -log $$log eco/route_touched.tcl; then \
+	    grep -q 'DRT-1231' $$log || { rm -f $@; exit 1; }; \
+	    grep 'DRT-1231' $$log | sed 's/.*Pin \([^ ]*\) does not.*/\1/' >> $(ECO)/route_access_pins.txt; \
+	    continue; \
+	  fi; \
+	  $(OPENROAD) -log $(ECO_LOGS)/2_route_splice_$$attempt.log eco/route_splice.tcl || { rm -f $@; exit 1; }; \
+	  $(OPENROAD) -log $(ECO_LOGS)/2_route_check.log eco/route_check.tcl || { rm -f $@; exit 1; }; \
+	  rm -f $(ECO)/route_held.def; exit 0; \
+	done; \
+	echo "route: pins without access point after six attempts"; rm -f $@; exit 1
 
 $(ECO)/2_route.spef: $(ECO)/2_route.odb eco/extract.tcl
 	@mkdir -p $(ECO_LOGS)

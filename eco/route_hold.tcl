@@ -19,12 +19,40 @@ read_db $eco_dir/1_netlist.odb
 set block [ord::get_db_block]
 
 # Touched nets and their guides
-set net_file [open $eco_dir/eco_nets.txt]
 set touched [dict create]
+set net_file [open $eco_dir/eco_nets.txt]
 foreach name [split [string trim [read $net_file]] \n] {
   dict set touched $name 1
 }
 close $net_file
+
+proc write_guides {file net} {
+  puts $file "[$net getName]\n("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $file ")"
+}
+
+# Pins on which the router found no access point in an earlier attempt
+# (DRT-1231) have their nets routed again too.
+if {[file exists $eco_dir/route_access_pins.txt]} {
+  set pin_file [open $eco_dir/route_access_pins.txt]
+  foreach pin [split [string trim [read $pin_file]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route: no cell for the pin $pin"
+    }
+    dict set touched [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName] 1
+  }
+  close $pin_file
+}
+
+set touched_file [open $eco_dir/route_touched.txt w]
+puts $touched_file [join [dict keys $touched] \n]
+close $touched_file
 
 set guide_file [open $eco_dir/route_touched.guide w]
 foreach name [dict keys $touched] {
@@ -38,13 +66,9 @@ foreach name [dict keys $touched] {
   if {[llength [$net getGuides]] == 0} {
     error "route: $name has no guide"
   }
-  puts $guide_file "$name\n("
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    puts $guide_file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-  }
-  puts $guide_file ")"
+  write_guides $guide_file $net
 }
+
 close $guide_file
 
 # Kept nets as special wiring

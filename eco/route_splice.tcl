@@ -104,7 +104,7 @@ proc copy_wire {source net} {
   }
 }
 
-set net_file [open $eco_dir/eco_nets.txt]
+set net_file [open $eco_dir/route_touched.txt]
 set touched [split [string trim [read $net_file]] \n]
 close $net_file
 foreach name $touched {

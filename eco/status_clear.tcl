@@ -582,6 +582,82 @@ foreach chain $chains {
 }
 close $chain_file
 
+# Wires over the new cells
+# Release 1.0's route ran M1 wires over filler sites, and such a wire now
+# shorts to a new cell's pins or blockages. Every net with a wire shape on a
+# layer of a new cell's master within the layer's spacing of the cell is
+# routed again too.
+set cell_layers [dict create]
+foreach cell $added {
+  set layers {}
+  foreach mterm [[$cell getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  foreach box [[$cell getMaster] getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    set box [$cell getBBox]
+    dict lappend cell_layers $layer [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                                          [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+  }
+}
+proc over_new_cell {layer x0 y0 x1 y1} {
+  if {![dict exists $::cell_layers $layer]} {
+    return 0
+  }
+  foreach area [dict get $::cell_layers $layer] {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x1 > $ax0 && $x0 < $ax1 && $y1 > $ay0 && $y0 < $ay1} {
+      return 1
+    }
+  }
+  return 0
+}
+set walker [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set hit 0
+  $walker begin [$net getWire]
+  while {!$hit && [$walker getNextPath $path]} {
+    while {!$hit && [$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {[over_new_cell $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set hit 1
+        }
+      }
+    }
+  }
+  if {$hit} {
+    lappend crossing [$net getName]
+    dict set touched [$net getName] 1
+  }
+}
+odb::delete_dbWirePathItr $walker
+puts "eco: [llength $crossing] nets with wires over the new cells routed again: [join $crossing {, }]"
+
 # Routes
 # The global router gives the touched nets new guides. Their detailed wires
 # are taken up by the routing stage.

@@ -1,7 +1,23 @@
-diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
---- a/tb/mdu_tb.sv	2026-12-24 14:04:48.624517301 +0000
-+++ b/tb/mdu_tb.sv	2026-12-24 14:19:33.044003851 +0000
-@@ -530,8 +530,7 @@
+diff -ruN a/tb/mdu_tb.sv b/tb/mdu_tb.sv
+--- a/tb/mdu_tb.sv	2026-12-24 18:26:43.253233210 +0000
++++ b/tb/mdu_tb.sv	2026-12-24 18:38:39.889263193 +0000
+@@ -439,6 +439,7 @@
+     int fabric_vector [$];
+     int next_beat;
+     int hold_beat;
++    longint hold_until;
+     int wrong_stream_beat;
+     longint beat_cycle [];
+     int allowed_beats;
+@@ -463,6 +464,7 @@
+       packing_known = 0;
+       next_beat = 0;
+       hold_beat = -1;
++      hold_until = 0;
+       wrong_stream_beat = -1;
+       beat_cycle = new[source.store_vectors()];
+       allowed_beats = 0;
+@@ -530,8 +532,7 @@
    longint total_forward;
    longint total_insert;
    longint total_drain;
@@ -11,7 +27,39 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
  
    longint cycle;
    longint last_progress;
-@@ -1211,6 +1210,12 @@
+@@ -1110,7 +1111,7 @@
+     if (beat_index >= 0)
+       return;
+     t = run.next_beat;
+-    if (t >= run.kernel.store_vectors() || t == run.hold_beat || chance(store_gap_pct))
++    if (t >= run.kernel.store_vectors() || t == run.hold_beat || cycle < run.hold_until || chance(store_gap_pct))
+       return;
+     if (t >= run.allowed_beats || cycle < run.allowed_cycle[t] + store_latency)
+       return;
+@@ -1122,6 +1123,8 @@
+ 
+   // Descriptor intake
+   bit desc_pending;
++  longint desc_hold_until;
++  longint desc_taken_cycle;
+ 
+   function automatic void take_descriptor();
+     kernel_run run;
+@@ -1144,11 +1147,12 @@
+     desc_valid <= 1'b0;
+     scramble_descriptor();
+     desc_pending = 0;
++    desc_taken_cycle = cycle;
+     last_progress = cycle;
+   endfunction
+ 
+   function automatic void descriptor_drive();
+-    if (desc_pending || desc_beats.size() == 0 || chance(desc_gap_pct))
++    if (desc_pending || desc_beats.size() == 0 || cycle < desc_hold_until || chance(desc_gap_pct))
+       return;
+     desc_valid <= 1'b1;
+     desc_data <= desc_beats[0];
+@@ -1211,6 +1215,12 @@
      mem_store_ready <= !hold && chance(store_ready_pct);
    endfunction
  
@@ -24,7 +72,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
    function automatic void reset_core_models();
      current_run = null;
      active_runs.delete();
-@@ -1233,8 +1238,7 @@
+@@ -1233,8 +1243,7 @@
      total_forward = 0;
      total_insert = 0;
      total_drain = 0;
@@ -34,7 +82,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
    endfunction
  
    // Fill bus
-@@ -1572,9 +1576,8 @@
+@@ -1572,9 +1581,8 @@
      reg_expect(REG_STORE_INSERT, 32'(total_insert), {phase, ": STORE_INSERT"});
      reg_expect(REG_STORE_DRAIN, 32'(total_drain), {phase, ": STORE_DRAIN"});
      reg_read(REG_STATUS, status);
@@ -46,7 +94,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
    endtask
  
    task automatic read_park(output logic [31:0] value);
-@@ -1599,7 +1602,7 @@
+@@ -1599,7 +1607,7 @@
      config_value = value;
      table_depth = int'(value[7:0]);
      if (table_depth < 24 || table_depth > 48 || value[15:8] !== 8'd16 || value[23:16] !== 8'd8 ||
@@ -55,7 +103,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
        fail($sformatf("CONFIG reads %h", value));
  
      // the consumer model is sized from the package
-@@ -2429,7 +2432,7 @@
+@@ -2429,7 +2437,7 @@
      push_beat(dimension_beat(32'h0000_0600, 32'd1, 32'd4), run, 0, 0);
  
      push_descriptor(good[4], 1, run, 0);
@@ -64,7 +112,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      wait_quiet();
      if (!run.started)
        fail("kernel after cut descriptors did not start");
-@@ -2452,7 +2455,7 @@
+@@ -2452,7 +2460,7 @@
      next_run_id++;
      push_beat(dimension_beat(32'h10, 32'd4, 32'd4), run, 1, 0);
      push_descriptor(good, 1, run, 0);
@@ -73,7 +121,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      wait_quiet();
  
      // header before the last dimension beat drops the unfinished descriptor
-@@ -2465,7 +2468,7 @@
+@@ -2465,7 +2473,7 @@
      push_beat(header_beat(0, 1, 2, 2, 0), run, 1, 0);
      push_beat(dimension_beat(32'h0050_2000, 32'd4, 32'd4), run, 0, 0);
      push_descriptor(good, 1, run, 0);
@@ -82,7 +130,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      wait_quiet();
  
      // reserved bits, a store stream 2, misaligned offset and stride, a repeated stream
-@@ -2494,7 +2497,7 @@
+@@ -2494,7 +2502,7 @@
      push_descriptor(kernel.streams[STORE_BASE + 1], 0, run, 0);
      push_beat(header_beat(0, 2, 2, 1, 1), run, 0, 0);
      push_beat(dimension_beat(32'h0050_7000, 32'd8, 32'd4), run, 0, 1);
@@ -91,7 +139,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      wait_quiet();
  
      // a kernel with no kept stream completes at once
-@@ -2504,7 +2507,7 @@
+@@ -2504,7 +2512,7 @@
      next_run_id++;
      push_beat(header_beat(1, 3, 2, 1, 1), run, 1, 0);
      push_beat(dimension_beat(32'h0050_8000, 32'd8, 32'd4), run, 0, 1);
@@ -100,7 +148,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      wait_quiet();
      check_counters("descriptor errors");
  
-@@ -2516,12 +2519,12 @@
+@@ -2516,12 +2524,12 @@
      run = issue(kernel);
      run.wrong_stream_beat = 1;
      wait_quiet();
@@ -115,7 +163,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      core_cycles(4);
      check_counters("store and credit errors");
  
-@@ -2535,6 +2538,234 @@
+@@ -2535,6 +2543,324 @@
      kernel.add(stream_1d(0, 0, 3, 32'h0053_0000, 32'd40, 32'd8));
      run_kernel(kernel);
      check_counters("good kernel after errors");
@@ -244,43 +292,132 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
 +      set_ctrl(1, 1, 1, 1);
 +  endtask
 +
-+  // Clear of desc_error against a malformed descriptor swept over the same window. The
-+  // descriptor path has no pin that marks the clear's cycle, so the check is that the outcome
-+  // flips once, and DESC_ERRORS counts every event, hidden or not.
++  // A descriptor or store beat raises its error in the cycle after the edge that takes it,
++  // because every input is registered at its pin. A credit pulse is driven a cycle ahead of the
++  // edge that registers it, so a beat meets the clear one offset later than a pulse.
++  localparam int BEAT_MEETS_CLEAR = CREDIT_MEETS_CLEAR + 1;
++
++  function automatic string against_clear(string name, int offset);
++    if (offset == BEAT_MEETS_CLEAR)
++      return {name, " in the core cycle of its clear"};
++    if (offset < BEAT_MEETS_CLEAR)
++      return $sformatf("%s %0d core cycles ahead of its clear", name, BEAT_MEETS_CLEAR - offset);
++    return $sformatf("%s %0d core cycles behind its clear", name, offset - BEAT_MEETS_CLEAR);
++  endfunction
++
++  // STATUS model for one sweep pass, with the event at its offset from the clear
++  function automatic void clear_against_event(logic [2:0] clear, logic [2:0] events, int offset);
++    if (offset < BEAT_MEETS_CLEAR) begin
++      status_model.apply(3'b000, events);
++      status_model.apply(clear, 3'b000);
++    end else if (offset == BEAT_MEETS_CLEAR) begin
++      status_model.apply(clear, events);
++    end else begin
++      status_model.apply(clear, 3'b000);
++      status_model.apply(3'b000, events);
++    end
++  endfunction
++
++  // Clear of desc_error against a lone dimension beat. CTRL.enable falls in the clear's
++  // handshake, so desc_ready marks the clear's cycle in every pass. The beat can still be taken
++  // up to the edge at which desc_ready falls, which is one cycle behind the meeting.
 +  task automatic desc_clear_sweep();
-+    localparam int FIRST = -14;
-+    localparam int LAST = 2;
++    localparam int FIRST = BEAT_MEETS_CLEAR - 4;
++    localparam int LAST = BEAT_MEETS_CLEAR + 1;
 +    logic [31:0] value;
-+    bit result [int];
-+    int flips;
++    longint start;
++    int seen;
++    int taken;
 +
 +    for (int offset = FIRST; offset <= LAST; offset++) begin
 +      desc_error_event();
-+      clear_with_ctrl(1, 32'h0000_0001);
-+      repeat (clear_marker + offset)
++      clear_with_ctrl(0, 32'h0000_0001);
++      start = cycle;
++      desc_hold_until = start + longint'(clear_marker + offset - 1);
++      push_beat(dimension_beat(32'h0059_0000, 32'd8, 32'd4), null, 0, 0);
++      seen = 0;
++      while (desc_ready !== 1'b0) begin
 +        @(posedge core_clk);
-+      @(negedge core_clk);
-+      push_desc_error();
++        seen++;
++        if (seen > 4 * WRITE_BOUND)
++          fail("CTRL.enable = 0 sent with a STATUS clear did not reach desc_ready");
++      end
++      if (seen != clear_marker)
++        fail($sformatf("handshake reached desc_ready after %0d core cycles, %0d in the credit sweep", seen,
++                       clear_marker));
++      if (desc_beats.size() != 0)
++        fail($sformatf("lone dimension beat for offset %0d not taken while desc_ready was high", offset));
++      taken = int'(desc_taken_cycle - start) - clear_marker;
++      if (taken != offset)
++        fail($sformatf("lone dimension beat taken at offset %0d, planned %0d", taken, offset));
++
++      total_desc_errors++;
++      clear_against_event(3'b001, 3'b001, offset);
++      set_ctrl(1, 1, 1, 1);
++      expect_status(0, against_clear("descriptor error", offset), value);
++      reg_expect(REG_DESC_ERRORS, 32'(total_desc_errors), "DESC_ERRORS with a descriptor error against its clear");
++    end
++    $display("desc_error clear sweep: beats taken at offsets %0d to %0d, event wins from offset %0d", FIRST, LAST,
++             BEAT_MEETS_CLEAR);
++  endtask
++
++  // Clear of store_error against a wrong-stream beat, held back by the fabric to its planned
++  // cycle. desc_ready stays low while the kernel runs, so we place a credit pulse one cycle
++  // ahead of the meeting as the marker instead. credit_error is cleared, which it would not be
++  // if the clear came a cycle early.
++  task automatic store_clear_sweep();
++    localparam int FIRST = BEAT_MEETS_CLEAR - 3;
++    localparam int LAST = BEAT_MEETS_CLEAR + 2;
++    localparam int HELD = 2;
++    kernel_ref kernel;
++    kernel_run run;
++    logic [31:0] value;
++    longint start;
++    int waited;
++    int taken;
++
++    for (int offset = FIRST; offset <= LAST; offset++) begin
++      kernel = new_kernel();
++      kernel.add(stream_1d(1, 0, 2, 32'h005A_0000 + 32'(offset - FIRST) * 32'h1000, 32'd256, 32'd4));
++      run = issue(kernel);
++      run.wrong_stream_beat = HELD;
++      run.hold_beat = HELD;
++
++      // table filled behind the held beat, so store_ready stays high
++      waited = 0;
++      while (run.next_beat < HELD || store_ready !== 1'b1) begin
++        @(posedge core_clk);
++        waited++;
++        if (waited > 400)
++          fail("store beats ahead of the held wrong-stream beat not taken");
++      end
++      core_cycles(40);
++
++      clear_with_ctrl(1, 32'h0000_0006);
++      start = cycle;
++      credit_due[3].push_back(start + longint'(clear_marker + CREDIT_MEETS_CLEAR - 1));
++      run.hold_until = start + longint'(clear_marker + offset - 1);
++      run.hold_beat = -1;
 +      wait_quiet();
++      taken = int'(run.beat_cycle[HELD] - start) - clear_marker;
++      if (taken != offset)
++        fail($sformatf("wrong-stream store beat taken at offset %0d, planned %0d", taken, offset));
++
++      status_model.apply(3'b000, 3'b100);
++      clear_against_event(3'b110, 3'b010, offset);
 +      fabric_cycles(CLEAR_READ_CYCLES);
 +      reg_read(REG_STATUS, value);
-+      result[offset] = value[STATUS_DESC_ERROR];
-+      if (value[5:1] !== 5'(status_model.read(0, 0, 1) >> 1))
-+        fail($sformatf("STATUS reads %h after a desc_error clear against a descriptor error", value));
-+      reg_expect(REG_DESC_ERRORS, 32'(total_desc_errors), "DESC_ERRORS with a descriptor error against its clear");
-+      clear_status(32'h0000_0001);
-+      expect_status(0, "desc_error clear after the sweep pass", value);
++      if (value[STATUS_CREDIT_ERROR] !== 1'b0)
++        fail($sformatf("credit pulse a cycle ahead of the clear's cycle survived it (STATUS %h), the clear came early",
++                       value));
++      if (value !== status_model.read(0, 0, 1))
++        fail($sformatf("%s: STATUS reads %h, expected %h", against_clear("wrong-stream store beat", offset), value,
++                       status_model.read(0, 0, 1)));
++      clear_status(32'h0000_0002);
++      expect_status(0, "store_error clear after the sweep pass", value);
 +    end
-+
-+    flips = 0;
-+    for (int o = FIRST + 1; o <= LAST; o++)
-+      if (result[o] != result[o - 1])
-+        flips++;
-+    if (flips != 1 || result[FIRST] != 1'b0 || result[LAST] != 1'b1)
-+      fail($sformatf("desc_error against its clear flips %0d times over offsets %0d to %0d", flips, FIRST, LAST));
-+    for (int o = FIRST + 1; o <= LAST; o++)
-+      if (result[o] && !result[o - 1])
-+        $display("desc_error clear sweep: event wins from offset %0d", o);
++    $display("store_error clear sweep: beats taken at offsets %0d to %0d, event wins from offset %0d", FIRST, LAST,
++             BEAT_MEETS_CLEAR);
 +  endtask
 +
 +  task automatic status_clears();
@@ -346,11 +483,12 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
 +
 +    credit_clear_sweep();
 +    desc_clear_sweep();
++    store_clear_sweep();
 +    check_counters("clears against error events");
    endtask
  
    function automatic bit all_sent(kernel_run run, int k, int first, int last);
-@@ -2779,6 +3010,162 @@
+@@ -2779,6 +3105,162 @@
      check_counters("register writes cut by a core reset");
      fabric_reset_keeps_values();
      check_counters("old values kept through a fabric reset");
@@ -513,7 +651,7 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
    endtask
  
    // CTRL.enable to desc_ready latency
-@@ -3235,6 +3622,7 @@
+@@ -3235,6 +3717,7 @@
      int seed;
  
      memory = new();
@@ -521,3 +659,12 @@ diff -ru a/tb/mdu_tb.sv b/tb/mdu_tb.sv
      failed = 0;
      cycle = 0;
      last_progress = 0;
+@@ -3246,6 +3729,8 @@
+     next_run_id = 1;
+     current_run = null;
+     desc_pending = 0;
++    desc_hold_until = 0;
++    desc_taken_cycle = 0;
+     beat_index = -1;
+     table_depth = 32;
+     ctrl_forward = 1;

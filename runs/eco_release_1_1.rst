@@ -22,22 +22,72 @@ sticky bit holds only while its clear is low, so an event in the same cycle
 still sets it. ``CONFIG`` reads version 3.
 
 The bench keeps its twelve runs. The ``desc_errors`` run gained the clears,
-the same-cycle sweep of a credit overflow against the clear and a sweep of a
-malformed descriptor, and back-to-back clears. The ``resets`` run gained a
-clear against each reset, mid-traffic, and a write in the first cycle after
-each reset ends. On the unpatched RTL with the patched bench and model,
-every run fails at its start on the version::
+back-to-back clears and three sweeps of an error event against its clear,
+one core cycle at a time. The ``resets`` run gained a clear against each
+reset, mid-traffic, and a write in the first cycle after each reset ends.
 
-    BENCH FAIL CONFIG reads 02081018 (core cycle 112, ...)
+.. list-table::
+   :header-rows: 1
 
-With only the version raised to 3 in that RTL, two runs still fail, on the
-new checks::
+   * - Sweep
+     - Event
+     - How each pass finds the clear's cycle
+     - Offsets
+     - Event wins from
+   * - Credit
+     - credit pulse on stream 3
+     - ``desc_ready`` follows a new ``CTRL.enable`` sent with the clear
+     - -7 to 0
+     - -3
+   * - Descriptor
+     - lone dimension beat
+     - ``desc_ready`` falls with ``CTRL.enable`` after the same 19 cycles
+     - -6 to -1
+     - -2
+   * - Store
+     - wrong-stream store beat
+     - a credit pulse one cycle ahead of the meeting must be cleared
+     - -5 to 0
+     - -2
 
-    desc_errors: store_error cleared: STATUS reads 00000027, expected 00000025
-    resets: clear written in the first cycle after a core reset: STATUS reads 00000024, expected 00000020
+A beat raises its error in the cycle after the edge that takes it, as a
+credit pulse does, because every input is registered behind its pin. The
+bench records the cycle in which each beat is taken and fails a pass whose
+beat missed its offset, and every pass compares the whole of ``STATUS``
+with the model. The desc_errors run prints::
 
-These two failures were run once on staging copies outside the build, and
-are not repeated by ``make``.
+    credit_error clear sweep: handshake 19 core cycles to desc_ready, event wins from offset -3
+    desc_error clear sweep: beats taken at offsets -6 to -1, event wins from offset -2
+    store_error clear sweep: beats taken at offsets -5 to 0, event wins from offset -2
+
+Each check was run once on a copy of the sources outside the build, and is
+not repeated by ``make``. On the unpatched RTL with the patched bench and
+model every run fails at its start on the version. With only the version
+raised to 3 in that RTL, two runs still fail on the new checks. With the
+clear made to win over its event in the RTL, each sweep fails at its
+meeting pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - First failure
+   * - Release 1.0
+     - ``CONFIG reads 02081018 (core cycle 112, ...)`` in every run
+   * - Release 1.0, version 3
+     - ``store_error cleared: STATUS reads 00000027, expected 00000025`` (desc_errors) and ``clear written in the first cycle after a core reset: STATUS reads 00000024, expected 00000020`` (resets)
+   * - Descriptor clear wins
+     - ``descriptor error in the core cycle of its clear: STATUS reads 00000024, expected 00000025``
+   * - Store clear wins
+     - ``wrong-stream store beat in the core cycle of its clear: STATUS reads 00000021, expected 00000023``
+   * - Credit clear wins
+     - ``credit pulse -3 cycles from the clear's desc_ready change: STATUS reads 00000020, expected 00000024``
+
+The one-cycle step from a beat to its error comes from the specification's
+input rule, not from a measurement, and the store sweep has no direct mark
+of the clear's cycle: it rests on the 19-cycle handshake, which did not
+move over the other two sweeps, and on the credit pulse that rules out an
+early clear. A late clear would fail the meeting pass on the real RTL.
 
 Netlist ECO
 -----------
@@ -83,6 +133,20 @@ gaps beside the new cells. Filling the whole die again would have renamed
 every filler, which the comparison with release 1.0 reads as removed and
 added cells.
 
+Release 1.0's route ran M1 and M2 wires over filler sites, and such a wire
+shorts to a new cell's pins or blockages. The first whole sign-off run of
+the ECO found eleven such shorts (``lvs`` and ``routing``), for example::
+
+    fail shorts: 10 shorts: _007509_ to u_memport.read_line[9] to u_regs.u_fabric.eco_clear_next_0_out, ...
+
+The netlist stage therefore also hands the route every net with a wire
+shape on a layer of a new cell within that layer's spacing of the cell: 29
+nets, two of them fabric clock nets (``clknet_3_3_0_fabric_clk_regs`` and
+``clknet_3_4_0_fabric_clk_regs``), which makes 93 touched nets. The same
+run found that each new gate's cell and output net had one name, which
+yosys refuses in the netlist, so the output nets now end in ``_out`` and
+the stage stops on any clash of names.
+
 Each new flop is stitched in front of the nearest flop of its clock on one
 of that clock's shortest chains: the six fabric flops on chain 15 (344
 flops), and the three core flops on chains 12 to 14, which go from 846 to
@@ -106,22 +170,26 @@ wires. Later iterations would have ripped up the nets beside each marker,
 which is the rework of the die that the ECO must avoid, so that route was
 stopped and not used.
 
-The route that stands holds every untouched net as fixed wiring. It runs
-in three sessions:
+The route that stands holds every untouched net as fixed wiring. ``make``
+runs it in four sessions:
 
 #. ``eco/route_hold.tcl`` turns each untouched signal net of
    ``build/eco/1_netlist.odb`` into a special net whose shapes are exactly
-   its routed segments and vias (79,719 nets, 1,728,985 shapes), writes the
-   touched nets' global route guides to a guide file, and writes a DEF.
+   its routed segments and vias, writes the touched nets' global route
+   guides to a guide file, and writes a DEF.
 #. ``eco/route_touched.tcl`` reads that DEF and the guides in a scratch
-   session and runs the detailed router. It routes only the 64 regular
-   nets, and the special nets are fixed obstacles whose pins need no access.
-#. ``eco/route_splice.tcl`` copies the 64 new wires into the ECO database by
+   session and runs the detailed router. It routes only the touched nets,
+   and the special nets are fixed obstacles whose pins need no access.
+#. ``eco/route_splice.tcl`` copies the new wires into the ECO database by
    name and compares each copy with the routed wire, shape by shape. Every
    other wire of the database is never read or written.
+#. ``eco/route_check.tcl`` runs the router's own checker in 20 um tiles
+   wherever a new wire runs, and lists each marker on a new wire in
+   ``build/eco/route_markers.txt``. It stops on a short, or on a marker that
+   no held net shares.
 
 Holding the nets as special nets in the ECO database itself routed the same
-64 nets cleanly, but the router then crashed while it stored access points
+nets cleanly, but the router then crashed while it stored access points
 (signal 11 in ``dbITerm::setAccessPoint``), which is why the scratch session
 reads a DEF. The splice's comparison was seen to fail once, on a copy of
 ``eco/route_splice.tcl`` that shifts one point of ``desc_error`` by 36 nm
@@ -129,16 +197,24 @@ as it copies it::
 
     Error: route_splice_shifted.tcl, 124 route: the copied wire of desc_error differs from the routed one
 
-The router's own lines from the make run::
+The router keeps only plain spacing to special wiring. Its checker, run on
+the spliced database, finds corner spacing and end-of-line markers between
+new wires and held ones, which the router did not see::
 
-    route: 64 nets to route, 79719 nets held as 1728985 fixed shapes
-    [INFO DRT-0199]   Number of violations = 23.
-    [INFO DRT-0199]   Number of violations = 0.
-    Total wire length = 748 um.
-    route: 64 wires copied
+    route: Corner Spacing on M3 at (122.7420, 118.6970) - (122.7600, 118.6990): net:net8809, net:u_regs.u_core.error_clear_n\[0\]
+    route: Lef58SpacingEndOfLine on M4 at (124.0930, 117.9840) - (124.1170, 118.0080): net:_004165_, net:clock_split_net_24626
 
-The detailed route took 1 min 18 s at 14 threads, and the three sessions
-about 5 minutes. Only the 64 touched nets have new wires.
+Two trials to clear them were not adopted:
+
+- Releasing each held net named by a marker for another round replaced 18
+  markers by 19 others, one of them on a new wire alone.
+- Keeping every net within about 1 um of the touched nets' guides as a
+  routed regular net (8,654 nets) stopped on the ``DRT-1231`` pin above.
+  With that pin's net routed too, pin access took 8 minutes and iteration 0
+  ended with 1,207 markers, as in the first attempts, so it was stopped.
+
+The markers left are listed in the record's sign-off section below, where
+sign-off's own routing check judges them.
 
 Function sign-off of the patched RTL
 ------------------------------------

@@ -10,11 +10,10 @@ gds = "build/eco/src/build/flow/10_final.gds"
 
 # Release 1.0's final database is the start. Filler is taken out only where
 # the new cells go, and the finishing stage fills the gaps beside them.
+# The comparison leaves filler cells out, so no exception is needed.
 [frozen]
 start = "build/flow/10_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells under the new cells are removed and the gaps beside them filled again; no logic cell moves"
 
 # Store data buffer macro
 # The kit's Verilog has other ports than its Liberty, so the model is our own.
@@ -91,7 +90,17 @@ min = 167.39
 max = 167.41
 
 # Targets of the ECO
-# It adds 32 cells (9 scan flops and 23 gates) and touches 64 nets.
+# It adds 32 cells (9 scan flops and 23 gates), removes none, and reroutes
+# the nets that it touches and those whose wires cross a new cell. The
+# bounds leave room for a few hold buffers and stay under 1% of the nets.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
