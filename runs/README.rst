@@ -175,14 +175,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,526 um2 with macros at finish
-   * - `eco_release_1_1 <eco_release_1_1.rst>`_, release 1.1 ECO on release 1.0's final database: 32 cells added, route of the 64 touched nets
-     - ECO route, stopped after iteration 0
-     - not run
-     - not run
-     - not run
+   * - `eco_release_1_1 <eco_release_1_1.rst>`_, release 1.1 ECO on release 1.0's final database, sign-off at 7f31f70 (SIGNOFF FAIL on routing and drc)
+     - 10_final, GDS and views
+     - +3.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +2.5 (sign-off, FF)
      - 0 (release 1.0's guides)
-     - 1,092 router markers after iteration 0, over the die
-     - not recorded
+     - 18 router markers against kept wires; sign-off drc 1 marker; IR 1.35% and 1.18%
+     - 11,539 um2 of cells, 32 added
    * - `release attempt A <release.rst>`_, make signoff in a clean clone of 227e53a
      - 8_grt, stopped at the gate
      - -40.9 (global route)

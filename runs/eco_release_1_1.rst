@@ -216,35 +216,75 @@ Two trials to clear them were not adopted:
 The markers left are listed in the record's sign-off section below, where
 sign-off's own routing check judges them.
 
-Function sign-off of the patched RTL
-------------------------------------
+Sign-off
+--------
 
-``signoff run signoff/mdu_eco.toml --only lock,design,bench`` (``make
-eco-test``, also in CI) passes, with all twelve runs of the patched bench on
-the patched RTL. ``--only coverage,mutants`` on the patched RTL, beside the
-route, passed too::
+``make eco-signoff-run NUM_THREADS=14 SIGNOFF_CORES=13
+SIGNOFF_FLAGS=--record`` ran the whole ``signoff run
+signoff/mdu_eco.toml`` on the ECO database built by ``make eco-views``
+(commit 7f31f70 with the abstracts of 5973162), in 28 min 25 s beside CI::
 
-    PASS  coverage     3 of 3 items passed, 153 s
-    PASS  mutants      2 of 2 items passed, 727 s
+    FAIL  drc          3 of 4 items passed, 816 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (63.17, 140.96) in mdu; stock blocks have none
+    FAIL  routing      4 of 9 items passed, 1208 s
+            fail rules/Corner_Spacing/M2: 3 in .../routing/violations.txt: _028407_ and u_regs.u_fabric.eco_write_status_out at 132.510 117.549 um, ...
+            fail rules/Corner_Spacing/M3: 8 in ...
+            fail rules/Lef58EolKeepOut/M4: 3 in ...
+            fail rules/Lef58EolKeepOut/M5: 3 in ...
+            fail rules/Lef58SpacingEndOfLine/M4: 1 in ...
+    SIGNOFF FAIL mdu_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, levels, faults, record
+
+The 18 routing markers are exactly the ones that ``eco/route_check.tcl``
+lists, and the DRC marker is one of them (the deck ran on 48 of the die's
+238 windows). Every other check passes: equiv (13,055 registers proved
+against the resynthesised patched RTL), rtl, gatesim with both MBIST runs on
+the synthesised and final netlists, bench, coverage, mutants, frozen, lvs,
+slack in every mode, clocks, electrical, power and IR. ``signoff/pending``
+held only the project's own row when the run started, so the verdict was
+FAIL; it now lists routing and drc.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0
-     - Release 1.1 RTL
-   * - Lines covered
-     - 100%
-     - 100% (922 of 922)
-   * - Branches covered
-     - 99.4%
-     - 99.46% (368 of 370)
-   * - Mutants caught
-     - 28 of 30
-     - 28 of 30
-   * - Control mutants caught
-     - 17 of 20
-     - 18 of 20
+     - Release 1.0 (release run)
+     - Release 1.1 (this run)
+   * - Cells added, removed, moved
+     - 
+     - 32, 0, 0 (goals 40, 0, 0)
+   * - Nets routed again
+     - 
+     - 91 of 93 touched (goal 800)
+   * - Setup at SS, every mode
+     - +3.4 ps
+     - +3.4 ps
+   * - Hold at FF, every mode
+     - +3.1 ps
+     - +2.5 ps
+   * - Virus power
+     - 35.30 mW
+     - 35.31 mW
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.18%
+     - 1.35%, 1.18%
+   * - Cell area
+     - 11,533.8 um2
+     - 11,539.3 um2
+   * - Wire length
+     - 804,428 um
+     - 804,753 um
+   * - Lines, branches covered
+     - 100%, 99.4%
+     - 100%, 99.46%
+   * - Mutants, control mutants caught
+     - 28 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+
+The ECO's own timing stage (``eco/timing.tcl``, all three corners in one
+session) read setup +3.41 ps at SS and hold +2.52 ps at FF, and its worst
+hold path through a touched net is the scan hop from
+``u_memport.read_line[2]`` into the new ``u_regs.u_core.error_clear[1]``,
+so no repair was needed.
 
 Survivor 100 of release 1.0 (``cfg_send`` stuck at 0 in the logic of
 ``pending``) is caught now, by the back-to-back clears. Survivors 7, 27, 97
@@ -256,28 +296,20 @@ The patched RTL was synthesised by the copy's own flow (``make
 eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
 65,890 cells and 13,039 flops, nine flops more than release 1.0's 13,030.
 
+The patched RTL was synthesised by the copy's own flow (``make
+eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
+65,890 cells and 13,039 flops, nine flops more than release 1.0's 13,030.
+
+OWN_CHECKS_PLACEHOLDER
+
 What is open
 ------------
 
-- The ECO route leaves 1,092 markers over the die after iteration 0, on
-  kept wires, and was stopped. Their cause was not traced, and no route of
-  the touched nets alone has been made.
-- Timing, slew and hold of the ECO database at every corner, and any repair
-  on the touched paths, were not run.
-- The finished database, GDS, SPEF, SDC, netlist, LEF and Liberty of release
-  1.1 were not built, so none are committed under ``views/release-1.1``, and
-  ``rebuilt`` will fail until they are.
-- No ``signoff run signoff/mdu_eco.toml`` beyond lock, design, bench,
-  coverage and mutants: ``equiv``, ``rtl``, ``gatesim`` with both MBIST runs,
-  ``frozen`` with its figures, the layout checks and IR at virus power were
-  not run. The bounds on ``cells_added`` and ``cells_removed`` are not set,
-  since the way sign-off counts the fillers has not been seen.
-- Our own checks on the ECO database (scan shift, four-state, cell report,
-  clock report, abstract and LEF pin checks, IR maps, bump currents) were not
-  run.
-- ``make signoff`` of both releases from a clean checkout was not run.
-- The bench does not pin the descriptor error and store error paths to the
-  exact cycle of a clear: a clear that beat a descriptor error in the same
-  cycle passed the bench in a trial, and there is no store error sweep.
+- Routing and DRC: 18 markers between new wires and held release 1.0
+  wires, described under Route. Release 1.1 is not signed off.
+- ``make signoff`` of both releases from a clean checkout was not run, so
+  its stage times are not recorded. Here, from the logs' times, the route
+  with its check took 6 minutes, extraction and timing 3, finishing and
+  views 11, and the sign-off run 28.
 - The snapshot taken in the cycle of a clear is not checked at the pins,
   only the 64-cycle rule.

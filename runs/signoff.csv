@@ -19,3 +19,23 @@ mdu,setup_slack_ns,0.003417
 mdu,synth_cells,65232
 mdu,timed_endpoints,99816
 mdu,wire_length_um,804428
+mdu_eco,bench_disjoint_load_gbps,102.4
+mdu_eco,bench_fill_toggle_pct,49.99
+mdu_eco,bench_virus_drains_per_cycle,1
+mdu_eco,bench_virus_forwards_per_cycle,1
+mdu_eco,bench_virus_inserts_per_cycle,1
+mdu_eco,bench_virus_lookups_per_cycle,4
+mdu_eco,cell_area_um2,11539.3
+mdu_eco,core_area_um2,21852.5
+mdu_eco,die_area_um2,23304.1
+mdu_eco,die_aspect,1.20248
+mdu_eco,excepted_endpoints,3252
+mdu_eco,exceptions,18
+mdu_eco,hold_slack_ns,0.002523
+mdu_eco,max_delays_ns,1.25
+mdu_eco,period_ns,1.25
+mdu_eco,power_mw,35.305
+mdu_eco,setup_slack_ns,0.003409
+mdu_eco,synth_cells,65890
+mdu_eco,timed_endpoints,99879
+mdu_eco,wire_length_um,804753

@@ -72,17 +72,29 @@ clears those error bits without a core reset, and `CONFIG` reads version 3
 (interface specification, Registers). It is not signed off. Its patches,
 netlist ECO, route, timing and finishing stages are in `eco/` and
 `eco/eco.mk`, with its own sign-off configuration `signoff/mdu_eco.toml`,
-and `make signoff` runs them after release 1.0's sign-off. At the last
-commit the patched RTL passes lock, design, bench (`make eco-test`, also in
-CI), coverage (100% of lines, 99.46% of branches) and mutants (28 of 30,
-18 of 20 in control), and the netlist ECO adds 32 cells (9 scan flops) to
-release 1.0's final database. The route of the 64 touched nets, with every
-other wire kept, left 1,092 markers over the die after its first iteration,
-on kept wires far from the change, and was stopped, so there is no release
-1.1 database, no views and no whole sign-off run of it yet; `signoff/pending` lists this, and `runs/eco_release_1_1.rst`
-gives what ran and what did not. Release 1.0 is still built and signed off
-by the same `make signoff`, whose release 1.0 stages and scripts the ECO
-does not change.
+and `make signoff` runs them after release 1.0's sign-off. The whole
+`signoff run signoff/mdu_eco.toml` on the ECO database of commit 7f31f70
+(abstracts at 5973162) passes 28 checks and fails routing and drc on 18
+corner-spacing and end-of-line markers between the ECO's new wires and
+kept release 1.0 wires, which the router does not see when the kept nets
+are held as fixed wiring (`runs/eco_release_1_1.rst`, `signoff/pending`).
+A `make signoff` of both releases from a clean checkout has not been run.
+Release 1.0 is still built and signed off by the same `make signoff`,
+whose release 1.0 stages and scripts the ECO does not change.
+
+| Release 1.1 target | Figure | Run |
+|---|---|---|
+| Cells added, removed, moved | 32, 0, 0 (at most 40, 0, 0) | sign-off `frozen`, release 1.1 run at 7f31f70 |
+| Nets routed again | 91 (at most 800) | same |
+| Pins, pin order, outline, placement kept | no change | same |
+| Equivalence with the patched RTL | 13,055 registers proved | sign-off `equiv`, same |
+| Bench, gatesim with both MBIST runs | pass | same |
+| Coverage | 100% lines, 99.46% branches | sign-off `coverage`, same |
+| Mutants | 28 of 30, 18 of 20 in control | sign-off `mutants`, same |
+| Setup at SS, hold at FF, every mode | +3.4 ps, +2.5 ps | sign-off `slack`, same |
+| Virus power, IR drop VDD and VSS | 35.31 mW, 1.35%, 1.18% (estimates) | sign-off `power`, `ir`, same |
+| Routing and DRC | 18 markers; fails | sign-off `routing`, `drc`, same |
+| LEF | same as release 1.0 | `views/release-1.1`, built at 7f31f70 |
 
 Release 1.0 is commit 9000361, signed off at level `mdu`: SIGNOFF PASS with
 28 checks passed and none pending, and every one of our own checks passes on
@@ -153,9 +165,10 @@ Closed:
   HOME in 15 min 33 s on this machine, within the 20 minutes aimed at; its
   first minutes ran beside the release run's own checks. CI now also runs
   lock, design and bench of release 1.1 (`make eco-test`); it passed on a
-  clean clone of commit a45be83 in 18 min 37 s, beside a router run for
-  part of that time. Later commits change only documents, run records and
-  the text of `signoff/pending`.
+  clean clone of commit 5973162 in 21 min 41 s, beside the release 1.1
+  sign-off run. Later commits change only documents, run records, the
+  sign-off record (`runs/signoff.csv`), the IR maps and the text of
+  `signoff/pending`.
 
 Open:
 - 2,823 hold buffers on input paths at the release run's global route
