@@ -129,14 +129,16 @@ eco-ir-maps:
 	done
 
 # Our own checks on the ECO database, by the copy's rules
-# The copy's bump check reads sign-off's IR run of release 1.1.
+# The copy's bump check reads sign-off's IR run of release 1.1. The clock
+# report is called directly: clock-report-final runs a make of its own,
+# which doesn't get the -o options and would rebuild the copy's flow.
 ECO_FINAL_GIVEN := $(ECO_GIVEN) -o build/flow/10_final.odb -o build/flow/10_final.v -o build/flow/10_final.spef \
                    -o build/flow/10_final.gds
 
 eco-own-checks: eco-views
 	@mkdir -p $(ECO_SRC)/build/signoff
 	ln -sfn $(abspath build/signoff/mdu_eco) $(ECO_SRC)/build/signoff/mdu
-	$(ECO_MAKE) -k $(ECO_FINAL_GIVEN) CLOCK_ODB=build/flow/10_final.odb \
+	$(ECO_MAKE) -k $(ECO_FINAL_GIVEN) CLOCK_ODB=build/flow/10_final.odb CLOCK_SPEF=build/flow/10_final.spef \
 	  scan-shift scan-shift-broken four-state-rtl four-state four-state-broken cell-report cell-report-bad \
-	  clock-report-final clock-report-bad check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad \
+	  clock-report clock-report-bad check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad \
 	  bump-currents bump-currents-bad

@@ -300,7 +300,38 @@ The patched RTL was synthesised by the copy's own flow (``make
 eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
 65,890 cells and 13,039 flops, nine flops more than release 1.0's 13,030.
 
-OWN_CHECKS_PLACEHOLDER
+Our own checks
+--------------
+
+``make eco-ir-maps eco-own-checks`` ran our own checks on the ECO
+database after the sign-off run, by the patched copy's rules. Each passes
+on the ECO database and fails on its spoiled input. The clock report's
+first attempt went through ``clock-report-final``, whose make of its own
+did not get the ``-o`` options and started to rebuild the copy's flow from
+placement, so it was stopped and the clock report ran directly; the
+``eco-own-checks`` target now calls it so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+   * - Scan shift
+     - passes on all 16 chains (846 to 847 core flops, 344 fabric flops)
+   * - Four-state run
+     - passes on the RTL and the final netlist
+   * - Cell report
+     - SLVT 7.0%, utilisation 61.4%
+   * - Clock report
+     - passes at SS, TT and FF (clock-pin slew 49.2 ps at TT)
+   * - Abstract check
+     - 2,546 ports within 1.0 ps of the flat timing at each corner
+   * - LEF pins
+     - 2,550 signal pins, 66 of 66 supply sources
+   * - Bump currents
+     - 50.43 mA on VDD and 50.44 mA on VSS against 50.43 mA drawn
+   * - IR maps
+     - ``runs/eco_ir_VDD.png``, ``runs/eco_ir_VSS.png``
 
 What is open
 ------------

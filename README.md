@@ -78,6 +78,10 @@ and `make signoff` runs them after release 1.0's sign-off. The whole
 corner-spacing and end-of-line markers between the ECO's new wires and
 kept release 1.0 wires, which the router does not see when the kept nets
 are held as fixed wiring (`runs/eco_release_1_1.rst`, `signoff/pending`).
+Our own checks pass on the ECO database (`make eco-own-checks`): scan shift
+through all sixteen chains, the four-state run, cell report, clock report at
+SS, TT and FF, abstract and LEF pin checks and bump currents, with the IR
+maps in `runs/eco_ir_VDD.png` and `runs/eco_ir_VSS.png`.
 A `make signoff` of both releases from a clean checkout has not been run.
 Release 1.0 is still built and signed off by the same `make signoff`,
 whose release 1.0 stages and scripts the ECO does not change.
