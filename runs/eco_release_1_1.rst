@@ -121,7 +121,7 @@ any of these has another structure than expected.
    * - Sticky bits
      - AND2x2 on each feedback term
 
-That is 32 cells, 9 of them scan flops, and 64 nets touched. The six fabric
+That is 32 cells, 9 of them scan flops, and 64 nets whose pins change. The six fabric
 flops share the clock leaf of ``cfg_data[0]``, and the three core flops that
 of ``cfg_ack``. Neither is behind a clock gate, as in the RTL.
 
