@@ -54,27 +54,38 @@ eco-netlist: $(ECO)/1_netlist.odb
 
 # Route of the touched nets, with every other wire held as fixed wiring
 # An attempt that stops on a pin without access point (DRT-1231) is
-# followed by another with that pin's net routed too.
+# followed by another with that pin's net routed too, and one that leaves
+# markers on the new wires by another with those spots blocked. When the
+# router can't keep out of a blocked spot, or after the last attempt, the
+# latest spliced route stands and its markers are left to sign-off's
+# routing check.
+ROUTE_ATTEMPTS := 8
+
 $(ECO)/route.inputs: $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt flow/config.tcl eco/route_hold.tcl eco/route_touched.tcl \
                      eco/route_splice.tcl eco/route_check.tcl FORCE
 	$(stamp)
 
 $(ECO)/2_route.odb: $(ECO)/route.inputs
 	@mkdir -p $(ECO_LOGS)
-	rm -f $@ $(ECO)/route_access_pins.txt $(ECO_LOGS)/2_route_*
-	for attempt in 1 2 3 4 5 6; do \
+	rm -f $@ $(ECO)/route_access_pins.txt $(ECO)/route_blocked.txt $(ECO_LOGS)/2_route_*
+	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
 	  log=$(ECO_LOGS)/2_route_touched_$$attempt.log; \
 	  $(OPENROAD) -log $(ECO_LOGS)/2_route_hold_$$attempt.log eco/route_hold.tcl || { rm -f $@; exit 1; }; \
 	  if ! $(OPENROAD) -log $$log eco/route_touched.tcl; then \
+	    if test -f $@ && grep -q obstruction $(ECO)/route_drc.rpt; then \
+	      echo "route: attempt $$attempt could not keep out of the blocked spots, the one before it stands"; break; \
+	    fi; \
 	    grep -q 'DRT-1231' $$log || { rm -f $@; exit 1; }; \
 	    grep 'DRT-1231' $$log | sed 's/.*Pin \([^ ]*\) does not.*/\1/' >> $(ECO)/route_access_pins.txt; \
 	    continue; \
 	  fi; \
 	  $(OPENROAD) -log $(ECO_LOGS)/2_route_splice_$$attempt.log eco/route_splice.tcl || { rm -f $@; exit 1; }; \
-	  $(OPENROAD) -log $(ECO_LOGS)/2_route_check.log eco/route_check.tcl || { rm -f $@; exit 1; }; \
-	  rm -f $(ECO)/route_held.def; exit 0; \
+	  $(OPENROAD) -log $(ECO_LOGS)/2_route_check_$$attempt.log eco/route_check.tcl || { rm -f $@; exit 1; }; \
+	  test -s $(ECO)/route_markers.txt || { rm -f $(ECO)/route_held.def; exit 0; }; \
 	done; \
-	echo "route: pins without access point after six attempts"; rm -f $@; exit 1
+	test -f $@ || { echo "route: no attempt reached the splice"; exit 1; }; \
+	rm -f $(ECO)/route_held.def; \
+	echo "route: $$(wc -l < $(ECO)/route_markers.txt) markers left, listed in route_markers.txt"
 
 $(ECO)/2_route.spef: $(ECO)/2_route.odb eco/extract.tcl
 	@mkdir -p $(ECO_LOGS)

@@ -71,7 +71,27 @@ foreach name [dict keys $touched] {
 
 close $guide_file
 
+# Spots blocked after an earlier attempt
+# The router still misses some end-of-line and corner spacing markers
+# between new and held wires, which its checker finds on the spliced
+# database. Each such spot is blocked on its layer for the next attempt, so
+# the new wires find another way past it.
+set blocked 0
+if {[file exists $eco_dir/route_blocked.txt]} {
+  set tech [ord::get_db_tech]
+  set block_file [open $eco_dir/route_blocked.txt]
+  foreach line [split [string trim [read $block_file]] \n] {
+    lassign $line name x0 y0 x1 y1
+    odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
+    incr blocked
+  }
+  close $block_file
+}
+
 # Kept nets as special wiring
+# The router extends a special wire of shape NONE by half its width at each
+# end, which hides the true corners and line ends of the held wires from it.
+# A shape of COREWIRE is read with its ends as they are.
 set held 0
 set boxes 0
 set walker [odb::new_dbWirePathItr]
@@ -97,9 +117,9 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire $via $x $y COREWIRE
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
       }
       incr boxes
     }
@@ -108,5 +128,5 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "route: [dict size $touched] nets to route, $held nets held as $boxes fixed shapes"
+puts "route: [dict size $touched] nets to route, $held nets held as $boxes fixed shapes, $blocked spots blocked"
 write_def $eco_dir/route_held.def
