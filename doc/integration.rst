@@ -498,9 +498,10 @@ any reset before it reads or clears the error bits.
 Release 1.1 is built as an ECO on release 1.0's layout, so its pins, outline
 and placement are those of release 1.0, with 32 cells added in free sites.
 Its LEF (``views/release-1.1/mdu.lef``) is the same as release 1.0's, line
-for line. Its Liberty views (``views/release-1.1/mdu_*.lib``) differ in the
-timing of 49 arcs by more than 1 ps at SS, from the new gates on the
-register write path and from the wires routed again around them:
+for line. Its Liberty views (``views/release-1.1/mdu_*.lib``) differ from
+release 1.0's in the timing of 40 arcs by more than 1 ps at SS (the largest
+change in any entry of the arc's tables), from the new gates on the register
+write path and from the wires routed again around them:
 
 .. list-table::
    :header-rows: 1
@@ -508,17 +509,17 @@ register write path and from the wires routed again around them:
    * - Arc
      - Change at SS
    * - ``ahb_haddr[9:3]`` setup
-     - +19.3 to +19.8 ps
+     - +19.4 to +19.7 ps
    * - ``ahb_haddr[2]`` setup
-     - +7.0 ps
+     - +6.9 ps
    * - ``mem_store_data[207]`` clock to output
-     - +17.4 ps
+     - +17.9 ps
    * - ``fill_out_data[114]`` clock to output
      - +11.9 ps
    * - ``ahb_hreadyout`` clock to output
-     - +10.1 ps
+     - +8.8 ps
    * - ``ahb_hwdata[4]`` hold
-     - +6.8 ps
+     - +6.7 ps
 
 Each stays within its budget in the constraints. The figures come from
 the views that ``make eco-views`` wrote for the commit that holds them.

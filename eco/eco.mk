@@ -61,6 +61,11 @@ eco-netlist: $(ECO)/1_netlist.odb
 # routing check.
 ROUTE_ATTEMPTS := 8
 
+# The route runs on 8 threads whatever NUM_THREADS is, so that it repeats
+# the route from which the committed release 1.1 abstracts were made; the
+# router is known to repeat only at a fixed thread count.
+ROUTE_OPENROAD := NUM_THREADS=8 openroad -exit -no_init -threads 8
+
 $(ECO)/route.inputs: $(ECO)/1_netlist.odb $(ECO)/eco_nets.txt flow/config.tcl eco/route_hold.tcl eco/route_touched.tcl \
                      eco/route_splice.tcl eco/route_check.tcl FORCE
 	$(stamp)
@@ -70,8 +75,8 @@ $(ECO)/2_route.odb: $(ECO)/route.inputs
 	rm -f $@ $(ECO)/route_access_pins.txt $(ECO)/route_blocked.txt $(ECO_LOGS)/2_route_*
 	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
 	  log=$(ECO_LOGS)/2_route_touched_$$attempt.log; \
-	  $(OPENROAD) -log $(ECO_LOGS)/2_route_hold_$$attempt.log eco/route_hold.tcl || { rm -f $@; exit 1; }; \
-	  if ! $(OPENROAD) -log $$log eco/route_touched.tcl; then \
+	  $(ROUTE_OPENROAD) -log $(ECO_LOGS)/2_route_hold_$$attempt.log eco/route_hold.tcl || { rm -f $@; exit 1; }; \
+	  if ! $(ROUTE_OPENROAD) -log $$log eco/route_touched.tcl; then \
 	    if test -f $@ && grep -q obstruction $(ECO)/route_drc.rpt; then \
 	      echo "route: attempt $$attempt could not keep out of the blocked spots, the one before it stands"; break; \
 	    fi; \
@@ -79,8 +84,8 @@ $(ECO)/2_route.odb: $(ECO)/route.inputs
 	    grep 'DRT-1231' $$log | sed 's/.*Pin \([^ ]*\) does not.*/\1/' >> $(ECO)/route_access_pins.txt; \
 	    continue; \
 	  fi; \
-	  $(OPENROAD) -log $(ECO_LOGS)/2_route_splice_$$attempt.log eco/route_splice.tcl || { rm -f $@; exit 1; }; \
-	  $(OPENROAD) -log $(ECO_LOGS)/2_route_check_$$attempt.log eco/route_check.tcl || { rm -f $@; exit 1; }; \
+	  $(ROUTE_OPENROAD) -log $(ECO_LOGS)/2_route_splice_$$attempt.log eco/route_splice.tcl || { rm -f $@; exit 1; }; \
+	  $(ROUTE_OPENROAD) -log $(ECO_LOGS)/2_route_check_$$attempt.log eco/route_check.tcl || { rm -f $@; exit 1; }; \
 	  test -s $(ECO)/route_markers.txt || { rm -f $(ECO)/route_held.def; exit 0; }; \
 	done; \
 	test -f $@ || { echo "route: no attempt reached the splice"; exit 1; }; \

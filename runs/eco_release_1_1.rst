@@ -175,8 +175,9 @@ runs it in four sessions:
 
 #. ``eco/route_hold.tcl`` turns each untouched signal net of
    ``build/eco/1_netlist.odb`` into a special net whose shapes are exactly
-   its routed segments and vias, writes the touched nets' global route
-   guides to a guide file, and writes a DEF.
+   its routed segments and vias, blocks the spots that an earlier attempt
+   left marked, writes the touched nets' global route guides to a guide
+   file, and writes a DEF.
 #. ``eco/route_touched.tcl`` reads that DEF and the guides in a scratch
    session and runs the detailed router. It routes only the touched nets,
    and the special nets are fixed obstacles whose pins need no access.
@@ -184,9 +185,10 @@ runs it in four sessions:
    name and compares each copy with the routed wire, shape by shape. Every
    other wire of the database is never read or written.
 #. ``eco/route_check.tcl`` runs the router's own checker in 20 um tiles
-   wherever a new wire runs, and lists each marker on a new wire in
-   ``build/eco/route_markers.txt``. It stops on a short, or on a marker that
-   no held net shares.
+   wherever a new wire runs, lists each marker on a new wire in
+   ``build/eco/route_markers.txt`` and adds its spot to
+   ``build/eco/route_blocked.txt`` for the next attempt. It stops on a
+   short.
 
 Holding the nets as special nets in the ECO database itself routed the same
 nets cleanly, but the router then crashed while it stored access points
@@ -197,14 +199,35 @@ as it copies it::
 
     Error: route_splice_shifted.tcl, 124 route: the copied wire of desc_error differs from the routed one
 
-The router keeps only plain spacing to special wiring. Its checker, run on
-the spliced database, finds corner spacing and end-of-line markers between
-new wires and held ones, which the router did not see::
+The held wires first went in as special wires of shape NONE, which the
+router reads as a path whose ends are extended by half its width. Every held
+line end therefore sat half a width beyond its place in the router's view,
+so a new wire could pass a held corner or line end with plain spacing where
+the drawn layout needs corner spacing or end-of-line spacing. The router's
+checker, run on the spliced database, found 18 such markers, which the
+router had not seen::
 
     route: Corner Spacing on M3 at (122.7420, 118.6970) - (122.7600, 118.6990): net:net8809, net:u_regs.u_core.error_clear_n\[0\]
     route: Lef58SpacingEndOfLine on M4 at (124.0930, 117.9840) - (124.1170, 118.0080): net:_004165_, net:clock_split_net_24626
 
-Two trials to clear them were not adopted:
+That route is the one that the first whole sign-off run below judged. The
+held wires are now written with shape COREWIRE, which the router reads with
+the ends as drawn. In a trial at 8 threads its route left 16 markers at six
+spots: two of corner spacing on M2 and 14 of end-of-line on M4 and M5, on
+line ends of held wires. Each spot that the checker marks on a new wire is
+now blocked on its layer, widened by the layer's spacing, and the touched
+nets are routed again. The second attempt of the trial left no marker::
+
+    route: 15 tiles of 20 um checked, 423 markers
+    route: 0 markers on the new wires, in route_markers.txt
+
+The other markers in those tiles name no new wire. Sign-off's routing
+check finds none on release 1.0's whole die, and they were not looked at
+one by one. ``make`` runs up to eight attempts. When
+the router can't keep out of a blocked spot, or after the last attempt, the
+latest spliced route stands and its markers are left to sign-off.
+
+Four trials were not adopted:
 
 - Releasing each held net named by a marker for another round replaced 18
   markers by 19 others, one of them on a new wire alone.
@@ -212,9 +235,14 @@ Two trials to clear them were not adopted:
   routed regular net (8,654 nets) stopped on the ``DRT-1231`` pin above.
   With that pin's net routed too, pin access took 8 minutes and iteration 0
   ended with 1,207 markers, as in the first attempts, so it was stopped.
-
-The markers left are listed in the record's sign-off section below, where
-sign-off's own routing check judges them.
+- Holding every untouched net as a regular net with FIXED wiring stopped on
+  the same pin, whose net ``scan_en_leaf_net_203`` was one of the held
+  ones, after 8 minutes and 25 GB.
+- Blocking the marked spots while the held wires were still extended left
+  12 markers after the first round, five of them a spacing marker of
+  ``_038605_`` on M5 against itself, and the second round stopped with the
+  new wire of ``u_regs.u_fabric.eco_write_status_out`` across a blocked spot
+  on M2.
 
 Sign-off
 --------
@@ -291,10 +319,6 @@ Survivor 100 of release 1.0 (``cfg_send`` stuck at 0 in the logic of
 and 110 remain, with their reasons in ``runs/mutants.rst``. No mutant of
 the draw falls in the new clear logic, so the mutants say nothing about it;
 it rests on the bench's own checks above.
-
-The patched RTL was synthesised by the copy's own flow (``make
-eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
-65,890 cells and 13,039 flops, nine flops more than release 1.0's 13,030.
 
 The patched RTL was synthesised by the copy's own flow (``make
 eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
