@@ -175,6 +175,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,526 um2 with macros at finish
+   * - `clean_both <eco_release_1_1.rst>`_, make signoff of both releases in a clean clone of 16606b0, ECO stages at 9d430af, second release 1.1 sign-off run at bfcaa52 (release 1.0 SIGNOFF PASS; release 1.1 FAIL on rebuilt, then SIGNOFF PASS on the same build with its views committed)
+     - 10_final, GDS and views, both releases
+     - +3.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +3.1 and +2.4 (sign-off, FF)
+     - 0 (release 1.0's guides)
+     - 0 router markers on either route; sign-off drc passes on both; IR 1.35% and 1.18%
+     - 11,539 um2 of cells in release 1.1, 32 added
    * - `eco_release_1_1 <eco_release_1_1.rst>`_, release 1.1 ECO on release 1.0's final database, sign-off at 7f31f70 (SIGNOFF FAIL on routing and drc)
      - 10_final, GDS and views
      - +3.4 (sign-off, SS)

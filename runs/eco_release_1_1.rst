@@ -244,8 +244,8 @@ Four trials were not adopted:
   new wire of ``u_regs.u_fabric.eco_write_status_out`` across a blocked spot
   on M2.
 
-Sign-off
---------
+First sign-off run
+------------------
 
 ``make eco-signoff-run NUM_THREADS=14 SIGNOFF_CORES=13
 SIGNOFF_FLAGS=--record`` ran the whole ``signoff run
@@ -324,12 +324,135 @@ The patched RTL was synthesised by the copy's own flow (``make
 eco-synth``) into ``build/eco/src/build/flow/1_synth.v`` for ``equiv``:
 65,890 cells and 13,039 flops, nine flops more than release 1.0's 13,030.
 
+Run clean_both
+--------------
+
+``make signoff NUM_THREADS=14 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`` ran
+in a fresh clone of commit 16606b0 with an empty build folder, from
+23:10:35. At 23:50, while release 1.0's first route ran, the clone was
+brought to commit 9d430af by ``git pull``. That commit pins the ECO route at
+8 threads and holds release 1.1's Liberty views from the trial route, so the
+ECO stages ran from 9d430af and release 1.0's from sources that the pull
+did not change.
+
+Release 1.0 repeated. The second route's markers by iteration were again
+31,982, 5,082, 3,780, 143, 9, 5, 5 and 0, the swap stage again read setup
++3.42 ps and hold +3.14 ps with 49 swaps, and sign-off gave::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The ``--record`` run rewrote ``runs/signoff.csv``, and make rewrote the IR
+maps and the routed picture, all byte for byte as committed. Our own checks
+passed on the final database and failed on each spoiled input.
+
+The ECO's route took two attempts. The first left 16 markers on the new
+wires, and the second, with those spots blocked, left none. The route is
+byte for byte the trial's, and the timing stage read setup +3.41 ps at SS
+and hold +2.43 ps at FF, with the same scan hop into
+``u_regs.u_core.error_clear[1]`` as the worst hold path. The whole sign-off
+run of ``signoff/mdu_eco.toml`` then failed one check::
+
+    FAIL  rebuilt      1 of 4 items passed, 3 s
+            fail views/release-1.1/mdu_fast.lib: 12 entries differ from build/eco/src/build/flow/views/mdu_fast.lib: mdu/core_rst_n/timing/related_pin (fabric_clk against core_clk), ...
+    SIGNOFF FAIL mdu_eco (not signed off): 28 passed; failed: rebuilt; not applicable: lock, antenna, levels, faults, record
+
+The pin ``core_rst_n`` has two timing groups, one to each clock, and this
+build wrote them in the other order, with the same figures. The views that
+9d430af holds came from a build of the same route in the working copy, so
+the order of these groups is not fixed from one run to another. Commit
+bfcaa52 holds this build's views, and a second ``signoff run
+signoff/mdu_eco.toml --record`` on the same build, in the same clone
+brought to bfcaa52, gave::
+
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    SIGNOFF PASS mdu_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+That run took 29 min 20 s (03:23:45 to 03:53:05) on 8 cores, beside our own
+checks of run clean_both. Its ``--record`` wrote the release 1.1 rows of
+``runs/signoff.csv``, and the figures below are from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run clean_both
+     - Time
+   * - Release 1.0, empty build folder to views
+     - 2 h 46 min 39 s (23:10:35 to 01:57:14)
+   * - Release 1.0, sign-off run, IR maps and own checks
+     - about 37 min
+   * - Release 1.1, synthesis of the patched RTL for equiv
+     - 2 min
+   * - Release 1.1, netlist ECO
+     - 1 min
+   * - Release 1.1, route (two attempts of about 7.5 min)
+     - 15 min 16 s
+   * - Release 1.1, extraction and timing
+     - 3 min 18 s
+   * - Release 1.1, finishing and views
+     - 10 min 7 s
+   * - Release 1.1, sign-off run
+     - 25 min 50 s (to 03:32:18)
+   * - Release 1.1, IR maps and own checks
+     - 12 min 27 s, beside the second sign-off run below
+   * - Whole make signoff
+     - 4 h 34 min 10 s (23:10:35 to 03:44:45), exit 2 on the failed check
+
+Release 1.0's flow took 10 minutes longer than in the release run, because
+its first 40 minutes ran beside a sign-off run of the trial route in the
+working copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells added, removed, moved
+     -
+     - 32, 0, 0 (goals 40, 0, 0)
+   * - Nets routed again
+     -
+     - 92 of 93 touched (goal 800)
+   * - Router markers, sign-off drc markers
+     - 0, 0
+     - 0, 0
+   * - Setup at SS, every mode
+     - +3.4 ps
+     - +3.4 ps
+   * - Hold at FF, every mode
+     - +3.1 ps
+     - +2.4 ps
+   * - Virus power
+     - 35.30 mW
+     - 35.31 mW
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.18%
+     - 1.35%, 1.18%
+   * - Cell area
+     - 11,533.8 um2
+     - 11,539.3 um2
+   * - Wire length
+     - 804,428 um
+     - 804,760 um
+   * - Registers proved by equiv
+     -
+     - 13,055
+   * - Lines, branches covered
+     - 100%, 99.4%
+     - 100%, 99.46%
+   * - Mutants, control mutants caught
+     - 28 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+
 Our own checks
 --------------
 
-``make eco-ir-maps eco-own-checks`` ran our own checks on the ECO
-database after the sign-off run, by the patched copy's rules. Each passes
-on the ECO database and fails on its spoiled input. The clock report's
+In run clean_both, ``make eco-ir-maps eco-own-checks`` ran our own checks on
+the ECO database after its sign-off run, by the patched copy's rules, and
+each passed on the ECO database and failed on its spoiled input. The IR maps
+differ from those of the first run by a few bytes of the picture files and
+are this run's. The figures below are this run's, and equal the first
+run's. The clock report's
 first attempt went through ``clock-report-final``, whose make of its own
 did not get the ``-o`` options and started to rebuild the copy's flow from
 placement, so it was stopped and the clock report ran directly; the
@@ -360,11 +483,11 @@ placement, so it was stopped and the clock report ran directly; the
 What is open
 ------------
 
-- Routing and DRC: 18 markers between new wires and held release 1.0
-  wires, described under Route. Release 1.1 is not signed off.
-- ``make signoff`` of both releases from a clean checkout was not run, so
-  its stage times are not recorded. Here, from the logs' times, the route
-  with its check took 6 minutes, extraction and timing 3, finishing and
-  views 11, and the sign-off run 28.
+- The Liberty writer orders the two timing groups of ``core_rst_n``
+  differently from build to build, so ``rebuilt`` can fail a clean run of
+  ``make signoff`` although the figures agree, as it did in run clean_both.
+  Putting the groups in a fixed order in the views stage was not tried.
 - The snapshot taken in the cycle of a clear is not checked at the pins,
   only the 64-cycle rule.
+- The 423 checker markers in the route's tiles that name no new wire were
+  not looked at one by one.

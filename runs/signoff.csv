@@ -31,11 +31,11 @@ mdu_eco,die_area_um2,23304.1
 mdu_eco,die_aspect,1.20248
 mdu_eco,excepted_endpoints,3252
 mdu_eco,exceptions,18
-mdu_eco,hold_slack_ns,0.002523
+mdu_eco,hold_slack_ns,0.002434
 mdu_eco,max_delays_ns,1.25
 mdu_eco,period_ns,1.25
-mdu_eco,power_mw,35.305
-mdu_eco,setup_slack_ns,0.003409
+mdu_eco,power_mw,35.3051
+mdu_eco,setup_slack_ns,0.00341
 mdu_eco,synth_cells,65890
 mdu_eco,timed_endpoints,99879
-mdu_eco,wire_length_um,804753
+mdu_eco,wire_length_um,804760
