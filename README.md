@@ -186,7 +186,7 @@ Closed:
   lock, design and bench of release 1.1 (`make eco-test`); it passed on a
   clean clone of commit 473d699 in 17 min 17 s. Later commits change the
   ECO route's scripts and make rule, which CI does not run, the release 1.1
-  views, documents, run records and `signoff/pending`. CI was not run again on them; `make -n` of its targets was read after the make rule changed.
+  views, documents, run records and `signoff/pending`. CI then passed on a clean clone of commit 7f53ca6 with an empty HOME in 17 min 12 s.
 
 Open:
 - 2,823 hold buffers on input paths at the release run's global route
