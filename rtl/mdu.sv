@@ -109,6 +109,7 @@ module mdu
   logic [STREAMS-1:0]                     stream_done;
   logic                                   core_empty;
   logic                                   desc_error;
+  logic [2:0]                             error_clear;
   logic                                   ev_desc_error;
   logic                                   ev_kernel;
 
@@ -277,6 +278,7 @@ module mdu
     .desc_error        (desc_error),
     .store_error       (store_error),
     .credit_error      (credit_error),
+    .error_clear       (error_clear),
     .kernel_active     (kernel_active),
     .ev_desc_error     (ev_desc_error),
     .ev_kernel         (ev_kernel),
@@ -321,6 +323,7 @@ module mdu
     .kernel_active (kernel_active),
     .ev_desc_error (ev_desc_error),
     .ev_kernel     (ev_kernel),
+    .error_clear   (error_clear[0]),
     .desc_error    (desc_error)
   );
 
@@ -541,6 +544,7 @@ module mdu
     .beat_stream   (beat_stream),
     .unclaimed     (unclaimed),
     .store_error   (store_error),
+    .store_clear   (error_clear[1]),
     .forward_offer (pick_valid),
     .forward_push  (forward_push),
     .forward_seq   (pick_seq),
@@ -550,6 +554,7 @@ module mdu
     .forward_idle  (forward_idle),
     .fwd_credit    (fwd_credit),
     .credit_error  (credit_error),
+    .credit_clear  (error_clear[2]),
     .fwd_valid     (fwd_valid),
     .fwd_stream    (fwd_stream),
     .fwd_seq       (fwd_seq),

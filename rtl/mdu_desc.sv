@@ -22,6 +22,7 @@ module mdu_desc
   output logic kernel_active,
   output logic ev_desc_error,
   output logic ev_kernel,
+  input  logic error_clear,
   output logic desc_error
 );
 
@@ -207,7 +208,7 @@ module mdu_desc
       end
       ev_desc_error <= error_now;
       ev_kernel <= kernel_done;
-      desc_error <= desc_error | error_now;
+      desc_error <= (desc_error & !error_clear) | error_now;
     end
   end
 

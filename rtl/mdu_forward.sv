@@ -19,6 +19,7 @@ module mdu_forward
 
   input  logic [LOAD_PORTS-1:0]                fwd_credit,
   output logic                                 credit_error,
+  input  logic                                 credit_clear,
 
   output logic                                 read_enable,
   output logic [SLOT_BITS-1:0]                 read_slot,
@@ -132,6 +133,8 @@ module mdu_forward
       credit_error <= 1'b0;
     end else if (|overflow) begin
       credit_error <= 1'b1;
+    end else if (credit_clear) begin
+      credit_error <= 1'b0;
     end
   end
 

@@ -15,7 +15,7 @@ package mdu_pkg;
   localparam int SHARE_BITS = $clog2(HOLD_PER_PORT + 1);
   localparam int FWD_CREDITS = 8;
   localparam int LOAD_WINDOW = 8;
-  localparam int VERSION = 2;
+  localparam int VERSION = 3;
 
   // one stream's descriptor, as kept for the running kernel
   typedef struct packed {

@@ -33,6 +33,7 @@ module mdu_regs #(
   input  logic        desc_error,
   input  logic        store_error,
   input  logic        credit_error,
+  output logic [2:0]  error_clear,
   input  logic        kernel_active,
 
   input  logic        ev_desc_error,
@@ -49,7 +50,7 @@ module mdu_regs #(
   logic             cfg_req_core;
   logic             cfg_ack_core;
   logic             cfg_ack_fabric;
-  logic [9:0]       cfg_data;
+  logic [12:0]      cfg_data;
   logic             snap_req_core;
   logic             snap_req_fabric;
   logic             snap_ack_fabric;
@@ -134,6 +135,7 @@ module mdu_regs #(
     .desc_error      (desc_error),
     .store_error     (store_error),
     .credit_error    (credit_error),
+    .error_clear     (error_clear),
     .kernel_active   (kernel_active),
     .ev_desc_error   (ev_desc_error),
     .ev_kernel       (ev_kernel),

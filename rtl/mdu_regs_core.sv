@@ -1,6 +1,6 @@
 // Core side of the register block: the core copy of CTRL and WATERMARK, the
-// event counters, and the sending end of the snapshot handshake. Register
-// values arrive on a four-phase handshake whose data the fabric side holds
+// error clears, the event counters, and the sending end of the snapshot
+// handshake. Register values arrive on a four-phase handshake whose data the fabric side holds
 // steady, and counters and status leave as snapshots the same way.
 module mdu_regs_core #(
   parameter int TABLE_DEPTH = 32
@@ -12,7 +12,7 @@ module mdu_regs_core #(
 
   input  logic             cfg_req,
   output logic             cfg_ack,
-  input  logic [9:0]       cfg_data,
+  input  logic [12:0]      cfg_data,
 
   output logic             snap_req,
   input  logic             snap_ack,
@@ -29,6 +29,7 @@ module mdu_regs_core #(
   input  logic             desc_error,
   input  logic             store_error,
   input  logic             credit_error,
+  output logic [2:0]       error_clear,
   input  logic             kernel_active,
 
   input  logic             ev_desc_error,
@@ -88,6 +89,16 @@ module mdu_regs_core #(
       cfg_count <= cfg_data[3];
       cfg_watermark <= watermark_clamped;
       cfg_loaded <= 1'b1;
+    end
+  end
+
+  // Error bits to clear, one cycle after the handshake data is taken. An
+  // error event in the cycle that the clear is applied sets its bit again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_clear <= 3'd0;
+    end else begin
+      error_clear <= cfg_take ? cfg_data[12:10] : 3'd0;
     end
   end
 

@@ -1,6 +1,6 @@
-// Fabric side of the register block: the AHB-Lite slave with CTRL and
-// WATERMARK, the sending end of the register handshake and the receiving end
-// of the counter and status snapshots. Reads are decoded in the address phase
+// Fabric side of the register block: the AHB-Lite slave with CTRL,
+// WATERMARK and the STATUS error clears, the sending end of the register
+// handshake and the receiving end of the counter and status snapshots. Reads are decoded in the address phase
 // and returned from the read data flop, so there are no wait states except for
 // an access that arrives while this side is still in reset.
 module mdu_regs_fabric #(
@@ -23,7 +23,7 @@ module mdu_regs_fabric #(
 
   output logic             cfg_req,
   input  logic             cfg_ack,
-  output logic [9:0]       cfg_data,
+  output logic [12:0]      cfg_data,
 
   input  logic             snap_req,
   output logic             snap_ack,
@@ -45,6 +45,8 @@ module mdu_regs_fabric #(
   logic             write_done;
   logic             write_ctrl;
   logic             write_watermark;
+  logic             write_status;
+  logic [2:0]       clear_pending;
   logic [3:0]       ctrl;
   logic [5:0]       watermark;
   logic [3:0]       ctrl_view;
@@ -89,6 +91,7 @@ module mdu_regs_fabric #(
   assign write_done = phase_valid & phase_write & ahb_hreadyout & rst_n;
   assign write_ctrl = write_done & (phase_word == 10'd0);
   assign write_watermark = write_done & (phase_word == 10'd1);
+  assign write_status = write_done & (phase_word == 10'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,13 +167,24 @@ module mdu_regs_fabric #(
       end else if (cfg_ack) begin
         cfg_req <= 1'b0;
       end
-      pending <= write_ctrl | write_watermark | core_unloaded | (pending & !cfg_send);
+      pending <= write_ctrl | write_watermark | write_status | core_unloaded | (pending & !cfg_send);
+    end
+  end
+
+  // Error clears written to STATUS
+  // Clears written before the next handshake starts are merged into it. A
+  // clear written while a handshake is under way waits for the next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_rst_n) begin
+      clear_pending <= 3'd0;
+    end else begin
+      clear_pending <= (cfg_send ? 3'd0 : clear_pending) | (write_status ? ahb_hwdata[2:0] : 3'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (cfg_send) begin
-      cfg_data <= {watermark, ctrl};
+      cfg_data <= {clear_pending, watermark, ctrl};
     end
   end
 

@@ -21,6 +21,7 @@ module mdu_sdb
   input  logic                                 beat_stream,
   input  logic [5:0]                           unclaimed,
   output logic                                 store_error,
+  input  logic                                 store_clear,
 
   input  logic [LOAD_PORTS-1:0]                forward_offer,
   input  logic [LOAD_PORTS-1:0]                forward_push,
@@ -32,6 +33,7 @@ module mdu_sdb
 
   input  logic [LOAD_PORTS-1:0]                fwd_credit,
   output logic                                 credit_error,
+  input  logic                                 credit_clear,
   output logic                                 fwd_valid,
   output logic [1:0]                           fwd_stream,
   output logic [SEQ_BITS-1:0]                  fwd_seq,
@@ -107,6 +109,8 @@ module mdu_sdb
       store_error <= 1'b0;
     end else if (beat_valid && (store_stream_q != beat_stream)) begin
       store_error <= 1'b1;
+    end else if (store_clear) begin
+      store_error <= 1'b0;
     end
   end
 
@@ -179,6 +183,7 @@ module mdu_sdb
     .room         (forward_room),
     .fwd_credit   (fwd_credit),
     .credit_error (credit_error),
+    .credit_clear (credit_clear),
     .read_enable  (read_enable),
     .read_slot    (read_slot),
     .read_data    (read_data),
