@@ -28,6 +28,8 @@ module mdu_lookup
   input  logic [STORE_PORTS-1:0]                store_valid,
   input  logic [STORE_PORTS-1:0][SEQ_BITS-1:0]  store_seq,
   input  logic [STORE_PORTS-1:0]                store_done,
+  input  logic [STORE_PORTS-1:0]                store_held,
+  input  logic [STORE_PORTS-1:0][SEQ_BITS-1:0]  store_oldest,
 
   input  logic                                  replay_valid,
   input  logic [SHARE_BITS-1:0]                 parked,
@@ -85,6 +87,7 @@ module mdu_lookup
 
   logic [STORE_PORTS-1:0]           store_clear;
   logic [STORE_PORTS-1:0]           store_passed;
+  logic [STORE_PORTS-1:0]           store_near;
   logic                             lookup_settled;
   logic [SEQ_BITS-1:0]              window_base;
   logic [LOAD_WINDOW-1:0]           window_sent;
@@ -135,6 +138,18 @@ module mdu_lookup
     assign store_passed[store] = !overlap[store] || store_done[store] || (store_valid[store] && !enter_lead[SEQ_BITS-1]);
   end
 
+  // store reach gate
+  // Sequence numbers compare modulo 2^16, so a load 2^15 or more past a store that has not
+  // drained would take it as younger. The stream waits at that distance from the oldest
+  // undrained vector of each overlapping store stream until it drains. A load never lags
+  // that vector by more than a few numbers, and such a reach lies near 2^16.
+  for (genvar store = 0; store < STORE_PORTS; store++) begin : g_reach
+    logic [SEQ_BITS-1:0] reach;
+
+    assign reach = vector_seq - store_oldest[store];
+    assign store_near[store] = !overlap[store] || !store_held[store] || (reach[SEQ_BITS-1:SEQ_BITS-2] != 2'b10);
+  end
+
   // hold share
   // A load holds a place in its port's share from admission until the forward port or the
   // memory port takes it. A replay only moves a load from the hold queue back into the
@@ -148,9 +163,9 @@ module mdu_lookup
   // admission, replays first
   assign window_offset = vector_seq - window_base;
   assign in_window = window_offset < SEQ_BITS'(LOAD_WINDOW);
-  assign admit = !bypass && !replay_valid && vector_valid && (&store_clear) && in_window && in_share;
+  assign admit = !bypass && !replay_valid && vector_valid && (&store_clear) && (&store_near) && in_window && in_share;
   assign enter = replay_valid || admit;
-  assign vector_ready = bypass ? memory_room : (!replay_valid && (&store_clear) && in_window && in_share);
+  assign vector_ready = bypass ? memory_room : (!replay_valid && (&store_clear) && (&store_near) && in_window && in_share);
 
   // lookup register
   assign enter_mask = replay_valid ? replay_mask : vector_mask;
@@ -311,6 +326,20 @@ module mdu_lookup
     if (rst_n && reset_pin_n) begin
       assert (!enter || enter_contiguous);
       assert (share_used <= (SHARE_BITS + 1)'(HOLD_PER_PORT));
+    end
+  end
+
+  // Every load in the lookup register, replays too, stays short of 2^15 past the oldest
+  // undrained vector of each overlapping store stream.
+  for (genvar store = 0; store < STORE_PORTS; store++) begin : g_reach_check
+    logic [SEQ_BITS-1:0] lookup_reach;
+
+    assign lookup_reach = lookup_seq - store_oldest[store];
+
+    always @(posedge clk) begin
+      if (rst_n && reset_pin_n) begin
+        assert (!lookup_valid || !overlap[store] || !store_held[store] || lookup_reach[SEQ_BITS-1:SEQ_BITS-2] != 2'b10);
+      end
     end
   end
 

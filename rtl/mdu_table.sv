@@ -139,6 +139,10 @@ module mdu_table
   logic [LOAD_PORTS-1:0][BYTE_BITS-1:0] lookup_last;
   logic [LOAD_PORTS-1:0]                lookup_busy;
 
+  logic                                 head_stream;
+  logic [STORE_PORTS-1:0]               store_held;
+  logic [STORE_PORTS-1:0][SEQ_BITS-1:0] store_oldest;
+
   function automatic logic [INDEX_BITS-1:0] step(input logic [INDEX_BITS-1:0] index);
     if (index == INDEX_BITS'(TABLE_DEPTH - 1)) begin
       return '0;
@@ -299,6 +303,25 @@ module mdu_table
     end
   end
 
+  // oldest undrained vector of each store stream
+  // A stream's vectors count from 0 in a kernel and drain in order, and a kernel starts with
+  // the table empty, so the count of drained vectors is the sequence number of the oldest one.
+  assign head_stream = entry_stream[head];
+
+  for (genvar store = 0; store < STORE_PORTS; store++) begin : g_oldest
+    assign store_held[store] = |(entry_valid & (store == 0 ? ~entry_stream : entry_stream));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        store_oldest[store] <= '0;
+      end else if (kernel_start) begin
+        store_oldest[store] <= '0;
+      end else if (drain_done && (head_stream == 1'(store))) begin
+        store_oldest[store] <= store_oldest[store] + 1'b1;
+      end
+    end
+  end
+
   // store data target
   // We keep a copy of the entry at the data pointer, so the macro write address and mask
   // come from flops and not from a read across the whole table. The copy follows the
@@ -357,6 +380,8 @@ module mdu_table
       .store_valid           (store_vector_valid),
       .store_seq             (store_vector_seq),
       .store_done            (store_done),
+      .store_held            (store_held),
+      .store_oldest          (store_oldest),
       .replay_valid          (replay_valid[port]),
       .replay_line           (replay_line[port]),
       .replay_mask           (replay_mask[port]),
