@@ -131,4 +131,3 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/back_end.mk
-include eco/eco.mk

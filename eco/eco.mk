@@ -130,14 +130,14 @@ eco-update-views: eco-views
 
 # Function sign-off of the patched RTL and bench, as CI runs it
 eco-test: eco-sources $(MACRO_POWER_LIB)
-	signoff run signoff/mdu_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_test
+	signoff run eco/mdu_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_test
 
 # Whole sign-off of release 1.1, after release 1.0's in make signoff
 eco-signoff:
 	$(MAKE) -k eco-signoff-run eco-ir-maps eco-own-checks
 
 eco-signoff-run: eco-synth eco-views $(MACRO_POWER_LIB) check-bumps
-	signoff run signoff/mdu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mdu_eco
+	signoff run eco/mdu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mdu_eco
 
 eco-ir-maps:
 	for net in VDD VSS; do \

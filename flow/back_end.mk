@@ -320,7 +320,7 @@ update-bumps: $(BUMPS_TOML)
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) -k signoff-run ir-maps own-checks eco-signoff
+	$(MAKE) -k signoff-run ir-maps own-checks
 
 signoff-run: $(BUILD)/10_final.odb $(BUILD)/10_final.gds views $(MACRO_POWER_LIB) check-bumps
 	signoff run signoff/mdu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mdu

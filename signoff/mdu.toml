@@ -17,8 +17,12 @@ lib = "build/macro/fakeregfile_64x64_power.lib"
 # Register slave inputs that the interface ignores
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]",
-         "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]", "ahb_hwdata[6]",
+         "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]",
+         "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+         "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+         "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every access is a 32-bit access to the word at ahb_haddr[11:2] whatever ahb_hsize says, htrans[1] alone tells an active transfer, and no register has a writable bit above bit 5 (interface specification, Registers)"
 
 [[allow]]
