@@ -288,3 +288,59 @@ were fixed there. Run names are those of the patched testbench.
      - low
      - Each sentence restated as the RTL behaves.
      - ``desc_errors`` (writes back to back and 0 to 15 cycles apart)
+
+Sequence number wrap
+--------------------
+
+A load could run 2^15 or more sequence numbers past a store that had not
+drained and take it as younger. The fix holds a load stream short of 2^15 past
+the oldest entry of each store stream that may overlap it (specification,
+rule 2). The change was reviewed like the plan, against the requirements, the
+specification and the RTL change, by working cases at the wrap, at kernel
+boundaries, with two store streams and with replays. No fault was found in the
+RTL change. The faults below were in the text and in the bench's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Store stream 0 writes one element at 0x30000 and load stream 0 reads
+       it 32832 times with ``mem_store_ready`` low. Load vector 32768 takes
+       the store as younger and reads memory from before the kernel. The
+       same happens when the store's beat comes after load vector 32767.
+     - critical
+     - A load stream waits while it is 2^15 or more past the oldest entry of
+       an overlapping store stream (rule 2). An assertion checks the
+       distance for every load in the lookup register.
+     - ``drain_stall`` (both cases; both fail without the fix)
+   * - W2
+     - A fabric that sends the beat of store 0 only after it has taken load
+       vector 32768 of a stream that rereads the store's bytes deadlocks,
+       since that load waits for the drain. The fabric's contract did not
+       forbid it.
+     - low
+     - The contract says that the beat of a store vector must not wait for
+       a load vector 2^15 or more past it, in the interface specification
+       and the integration notes.
+     - Specification text. A fabric that breaks it is not simulated.
+   * - W3
+     - The hazard was said to open when a store stream finishes, but a
+       finished stream has drained every vector. It opens when the stream
+       has inserted its last vector.
+     - low
+     - Text restated.
+     - ``drain_stall``
+   * - W4
+     - The example of a load stream that stalls at vector 32768 holds only
+       when the store stream has inserted all its vectors (a store stream of
+       one element). With a longer store stream the ordering gate stops the
+       load first.
+     - low
+     - Example restated.
+     - ``drain_stall``

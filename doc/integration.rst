@@ -52,13 +52,13 @@ bypassed and the pins reset their domains directly.
      - Effect
    * - ``core_rst_n``
      - Clears every stream, the table, the hold queue, the store buffer
-       control, the memory port queues, the forward credits (back to 4),
-       the counters, the error bits and the MBIST controller. While it is
-       asserted ``desc_ready``, ``store_ready``, ``fwd_valid``,
-       ``mem_loadk_valid``, ``mem_store_valid`` and ``mbist_done`` are low
-       and every core input is ignored. The fabric side keeps its register
-       values and sends them to the core again once the reset ends. The
-       fill stage has no reset and keeps running.
+       control, the memory port queues, the forward credits (back to
+       ``FWD_CREDITS``, 8), the counters, the error bits and the MBIST
+       controller. While it is asserted ``desc_ready``, ``store_ready``,
+       ``fwd_valid``, ``mem_loadk_valid``, ``mem_store_valid`` and
+       ``mbist_done`` are low and every core input is ignored. The fabric
+       side keeps its register values and sends them to the core again once
+       the reset ends. The fill stage has no reset and keeps running.
    * - ``fabric_rst_n``
      - Restores the registers' reset values, which the core then takes up
        through the handshake. The core keeps running on its old values until
@@ -75,7 +75,8 @@ the reset would be overrun.
 Port timing
 -----------
 
-Every input is registered right behind its pin and every output is driven
+Every input except the readies (``mem_loadk_ready``, ``mem_store_ready`` and
+``ahb_hready``) is registered right behind its pin, and every output is driven
 from a flop, so each port has one cycle of latency. An interface's budget is
 the delay allowed outside the block, the same for its inputs and its
 outputs, in the functional and MBIST modes.
@@ -184,6 +185,8 @@ unit never sends two such requests that must be ordered in one cycle.
 Each port has its own ready, and the unit keeps the others running while one
 is held. The memory port must not hold ``mem_loadk_ready`` low for lack of
 return buffering while a vector of the load window is waiting.
+``mem_store_ready``, and ``mem_loadk_ready`` for a vector outside that window,
+may stay low for any number of cycles.
 
 Fabric
 ------
@@ -191,7 +194,9 @@ Fabric
 The fabric fires element by element. Within a firing the loads come first,
 then store stream 0, then store stream 1. It sends the store beat that
 completes element i only after it has taken every load element of firings 0
-to i, and it sends store beats in table order. ``store_single[s]`` tells it
+to i, and it sends store beats in table order. It must not hold the beat of
+a store vector back for a load vector 2^15 or more sequence numbers past it,
+since the unit holds such a load until that store drains. ``store_single[s]`` tells it
 whether a beat of store stream s holds one element or a packed vector. The
 beat format is in the interface specification.
 

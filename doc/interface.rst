@@ -4,9 +4,11 @@ Interface
 The unit ``mdu`` has one core clock domain (``core_clk``, 800 MHz) for the
 streams, the table, the store buffer, the memory ports and the fill stage, and
 one fabric clock domain (``fabric_clk``, 400 MHz, asynchronous) for the
-AHB-Lite register slave. Every input is registered right behind its pin and
-every output is driven from a flop, so each interface below has one cycle of
-latency on the way in and one on the way out. All handshakes are valid/ready
+AHB-Lite register slave. Every input is registered right behind its pin,
+except the readies (``mem_loadk_ready``, ``mem_store_ready`` and
+``ahb_hready``), which enable the port registers that they hold. Every output
+is driven from a flop, so each interface below has one cycle of latency on the
+way in and one on the way out. All handshakes are valid/ready
 in the sense of the stream-based dataflow thesis (section 4.2): a transfer
 happens in a cycle where both are high, ``valid`` never depends on ``ready``,
 and once raised ``valid`` and the payload are held until the transfer.
@@ -208,7 +210,9 @@ finishes at once.
 A malformed descriptor is consumed and dropped. It increments
 ``DESC_ERRORS`` and sets ``STATUS.desc_error``. These are the errors:
 
-* a dimension beat where a header is expected (that beat is dropped),
+* a dimension beat where a header is expected (that beat is dropped and
+  counted as one error, so a run of such beats counts one error for each
+  beat),
 * a header before the last dimension beat of the current descriptor (the
   unfinished descriptor is dropped and the header starts a new one),
 * a reserved bit that is set,
@@ -218,7 +222,8 @@ A malformed descriptor is consumed and dropped. It increments
   dropped).
 
 The ``start`` bit of a descriptor takes effect when the descriptor's last beat
-is taken, whether the descriptor is kept or dropped. A kernel with no kept
+is taken, whether the descriptor is kept or dropped. A descriptor cut short by
+a header has no last beat and never starts the kernel. A kernel with no kept
 stream is idle at once and counts as a completed kernel.
 
 Vectors and sequence numbers
@@ -263,13 +268,17 @@ i, and within firing i the loads come first, then store stream 0, then store
 stream 1. The fabric sends the store beat that holds element i only after it
 has taken every load element of firings 0 to i, and it sends store beats in
 the unit's table order, which is ascending sequence number with store stream
-0 ahead of stream 1 at equal numbers.
+0 ahead of stream 1 at equal numbers. Beyond these two rules the fabric takes
+each load stream at its own pace, and it may send a store beat any number of
+cycles after the loads that it waits for. It must not hold the beat of a store
+vector back for a load vector 2^15 or more sequence numbers past it, since
+such a load waits for that store (Lookup and drain).
 
-A store vector is older than a load vector when its sequence number is
-smaller, compared modulo 2^16 (the difference, load minus store, taken modulo
-2^16, lies in 1 to 32767). Every load returns, in every byte of its mask, the
-value of the youngest older store to that byte, or the memory contents from
-before the kernel if there is none.
+A store vector is older than a load vector when it holds elements of an
+earlier firing. Every load returns, in every byte of its mask, the value of
+the youngest older store to that byte, or the memory contents from before the
+kernel if there is none. This holds however long a store waits for its beat
+or for ``mem_store_ready``.
 
 Store data port
 ---------------
@@ -335,7 +344,9 @@ otherwise. ``mem_store`` drains store vectors in table order. The memory port
 must order a load accepted in a later cycle than a store behind that store.
 A store and a load that must be ordered are never accepted in the same cycle,
 so the order within one cycle is free. Each port stalls on its own ready and
-does not hold the others.
+does not hold the others. ``mem_store_ready``, and ``mem_loadk_ready`` for a
+vector outside the consumer's window (Forward port and credits), may stay low
+for any number of cycles.
 
 Lookup and drain
 ----------------
@@ -345,7 +356,15 @@ generated, in table order, while the table holds fewer entries than the
 effective watermark. It stays in the table, and is seen by lookups, until
 ``mem_store`` accepts it. A load vector of stream k with sequence number n
 starts its lookup only when every store stream that may overlap stream k has
-inserted all of its vectors below n, or has finished.
+inserted all of its vectors below n, or has finished, and only while n is less
+than 2^15 above the sequence number of the oldest vector that each such store
+stream has in the table (counted modulo 2^16). The lookup takes an entry as
+older when n minus the entry's sequence number, modulo 2^16, lies in 1 to
+32767, and the second condition keeps that true for every entry. A stream that
+reaches the bound waits until that store drains. For example, a load stream
+that rereads the bytes of a store stream of one element while
+``mem_store_ready`` stays low is forwarded vectors 1 to 32767 and then stalls
+at vector 32768.
 
 The lookup compares the load with every entry of the store streams that may
 overlap it, and finds the youngest older entry whose mask overlaps the load's
@@ -356,7 +375,11 @@ load is parked in the hold queue on that entry and replays its lookup when the
 entry's data arrives or when the entry drains. From the lookup register to
 ``fwd_valid`` takes six core cycles when the stream holds a credit and no
 other stream contends for the forward port. With four streams contending it
-can take nine, and a stream without a credit waits until one returns.
+can take nine, and a stream without a credit waits until one returns. A load
+that goes to memory takes four core cycles from the lookup register to
+``mem_loadk_valid`` when its ``mem_loadk`` queue is empty, so it is on
+``mem_loadk`` two cycles before a forward without contention would be on
+``fwd_valid``.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -398,12 +421,15 @@ their outcome.
      - The order is free (see above).
    * - AHB-Lite access during a core reset
      - Taken at once. A write to ``CTRL`` or ``WATERMARK`` is sent to the
-       core when its reset ends, a read returns the last snapshot of the
-       counters and status.
+       core when its reset ends. A read returns the last snapshot of the
+       counters and of ``STATUS`` bits 0 to 3, with ``core_reset`` set and
+       ``loaded`` clear.
    * - AHB-Lite access in the cycles while the fabric side is still in reset
      - The address phase is captured and the data phase is held with
        ``ahb_hreadyout`` low until the reset ends. The access is then
-       performed.
+       performed. A write whose address phase ends before the fabric side's
+       synchronised reset is asserted, and whose data phase ends in it, is
+       wiped by the reset like the registers.
    * - ``STATUS`` clear applied in the core cycle of an error event of the
        same kind (release 1.1)
      - The event wins and the bit stays set. A descriptor error is also
@@ -421,10 +447,10 @@ their outcome.
        (release 1.1)
      - A clear not yet sent is dropped, and so is a clear whose write data
        phase ends while the fabric side still sees the core in reset. The
-       core reset clears the error bits in the core anyway. ``STATUS`` shows
-       the snapshot from before the reset until the first snapshot after it,
-       so software waits for ``STATUS.loaded`` to read 1 before it trusts the
-       error bits.
+       core reset clears the error bits in the core anyway. ``STATUS`` bits 0
+       to 3 show the snapshot from before the reset until the first snapshot
+       after it, while ``loaded`` reads 0, so software waits for
+       ``STATUS.loaded`` to read 1 before it trusts the error bits.
    * - ``STATUS`` clear in flight when a fabric reset is asserted (release
        1.1)
      - A clear not yet sent is dropped with the rest of the fabric side's
@@ -452,7 +478,9 @@ Registers
 The register slave is AHB-Lite on ``fabric_clk``. Every access is treated as a
 32-bit access to the word at ``ahb_haddr[11:2]``, whatever ``ahb_hsize``
 says. There are no wait states, except while the fabric side is in reset.
-``ahb_hresp`` is always OKAY. Unmapped words read as zero and ignore writes.
+``ahb_hresp`` is always OKAY. Unmapped words, and the bits that the table
+does not list (``CTRL`` 31:4, ``WATERMARK`` 31:6 and ``STATUS`` 31:6), read as
+zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +507,10 @@ says. There are no wait states, except while the fabric side is in reset.
      - bit 0 ``desc_error``, bit 1 ``store_error``, bit 2
        ``credit_error``, bit 3 ``active`` (a kernel runs), bit 4
        ``core_reset`` (the core is in reset), bit 5 ``loaded`` (the core
-       holds the registers). Writing 1 to bits 2:0 clears them from
-       release 1.1; in release 1.0 the register is read-only
+       holds the registers; reads 0 from a core reset until a snapshot
+       taken after the core has received them again). Writing 1 to bits
+       2:0 clears them from release 1.1; in release 1.0 the register is
+       read-only
    * - 0x0C
      - ``CONFIG``
      - RO
@@ -522,9 +552,12 @@ says. There are no wait states, except while the fabric side is in reset.
 
 ``CTRL.enable`` gates only ``desc_ready``. Clearing ``CTRL.forward`` makes a
 load that would forward park until its store drains. Clearing ``CTRL.bypass``
-sends every load stream through the table. Clearing ``CTRL.count`` stops the
-counters. The counters are 32 bits, wrap, and are cleared by a core reset.
-The error bits are sticky and are cleared by a core reset.
+sends every load stream through the table. The unit reads ``CTRL.bypass``
+once a kernel, just before the kernel's first vector, so a change that reaches
+the core after a kernel's first vector applies from the next kernel. Clearing
+``CTRL.count`` stops the counters. The counters are 32 bits, wrap, and are
+cleared by a core reset. The error bits are sticky and are cleared by a core
+reset.
 
 From release 1.1 software can also clear an error bit without a core reset,
 so that a running kernel is kept. A write to ``STATUS`` clears each of bits
@@ -560,9 +593,10 @@ for at least four ``fabric_clk`` cycles (10 ns). A shorter pulse can be missed
 by the other domain's synchroniser, and a clear in flight may then be applied
 after the reset ends.
 
-A write reaches the core within 32 fabric cycles, and a counter or status read
-returns a snapshot at most 32 fabric cycles old. Writes to the core go through
-a request and acknowledge handshake that holds the data steady, and snapshots
+At the rated clocks (``core_clk`` 800 MHz, ``fabric_clk`` 400 MHz) a write
+reaches the core within 32 fabric cycles, and a counter or status read returns
+a snapshot at most 32 fabric cycles old. Writes to the core go through a
+request and acknowledge handshake that holds the data steady, and snapshots
 return the same way.
 
 Resets

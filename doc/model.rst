@@ -452,7 +452,9 @@ that both pack natively, is the one that holds.
 Left out
 --------
 
-The models leave out sequence-number wrap at 2^16, the watermark, ``CTRL``
+The models leave out sequence-number wrap at 2^16, and with it the bound of
+rule 2 that keeps the compare true across the wrap (the testbench and an RTL
+assertion cover it). They also leave out the watermark, ``CTRL``
 with ``forward`` or ``bypass`` clear, descriptor errors and the register
 interface. A core reset that restores the credits while the consumer still
 holds vectors is left out as well. The specification already requires the

@@ -86,8 +86,9 @@ The hardware keeps these rules:
    it, and wakes the loads parked on it.
 2. A load of stream k with sequence number n starts its lookup only when
    every store stream that may overlap stream k has inserted all vectors below
-   n, or has finished. A store inserted in one cycle is seen by any load
-   looked up in the next.
+   n, or has finished, and only while n is less than 2^15 above the oldest
+   vector that each such store stream still has in the table. A store
+   inserted in one cycle is seen by any load looked up in the next.
 3. A load stream that may overlap no store stream bypasses the table.
    Otherwise a load is compared only with entries of store streams that may
    overlap it.
@@ -109,6 +110,23 @@ The hardware keeps these rules:
    credits that the oldest load needs.
 7. The memory port orders a load accepted after a store behind that store.
    This is an integration requirement.
+
+Sequence numbers are 16 bits and wrap, and rule 4 takes a store as older when
+the load is 1 to 32767 past it. Once a store stream has inserted its last
+vector, the first half of rule 2 no longer holds its load streams back, so
+without the bound a load could run 32768 past a store that waits for its beat
+or for ``mem_store_ready`` and take it as younger. The table counts the
+drained vectors of each store stream from the kernel's start. A kernel starts
+with the table empty and a stream's entries drain in order, so that count is
+the sequence number of the stream's oldest entry. A load never lags that entry
+by more than a few numbers, because the entry before it drained only after its
+beat, and the fabric sends that beat only after taking the loads of its
+firing. A distance near 2^16 is such a lag, and a stream is held only at a
+distance of 2^15 to 3 * 2^14 - 1 (top bits 10). Replays keep the distance of
+their admission, which only shrinks as stores drain, and an assertion in the
+lookup checks it for every load in the lookup register. The loads that the
+bound holds are 2^15 or more past the held store, and the fabric must not make
+that store's beat wait for them, so the bound cannot deadlock.
 
 Rule 6 keeps the plan's count of parked and in-pipeline loads, extended to
 the memory queue, and adds the window. With the count alone, four younger
@@ -206,6 +224,9 @@ Lookup pipeline
      - macro read data, lane select, output register
    * - 6
      - ``fwd_valid`` and data at the port
+
+A load bound for memory is valid on ``mem_loadk`` in cycle 4 when its memory
+queue is empty, two cycles before a forward would be valid on ``fwd_valid``.
 
 Six cycles from the lookup register to the port leave one cycle of the seven
 allowed for arbitration loss. The macro's read data comes 218 ps after its

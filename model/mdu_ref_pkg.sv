@@ -5,14 +5,14 @@ package mdu_ref_pkg;
 
   typedef logic [LINE_BITS-1:0] line_t;
   typedef logic [MASK_BITS-1:0] mask_t;
-  typedef logic [SEQ_BITS-1:0] seq_t;
   typedef logic [255:0] data_t;
 
   // Loads are streams 0 to 3 of a kernel, stores 4 and 5
   localparam int STORE_BASE = LOAD_PORTS;
 
-  // Elements beyond this are a fault of the test, not of the design
-  localparam int MAX_ELEMENTS = 1 << 15;
+  // Elements beyond this are a fault of the test, not of the design. Up to this size a vector's
+  // index is its sequence number without the wrap.
+  localparam int MAX_ELEMENTS = 1 << SEQ_BITS;
 
   // CONFIG bits 31:24
   localparam int CONFIG_VERSION = 3;
@@ -41,13 +41,6 @@ package mdu_ref_pkg;
     beat[63:32] = size;
     beat[95:64] = stride;
     return beat;
-  endfunction
-
-  // older when load minus store, modulo 2^16, lies in 1 to 32767
-  function automatic bit store_older(seq_t store_seq, seq_t load_seq);
-    seq_t difference;
-    difference = load_seq - store_seq;
-    return difference != 0 && difference < 16'h8000;
   endfunction
 
   // Memory contents before any store, a hash of the address
@@ -400,6 +393,12 @@ package mdu_ref_pkg;
       return streams[STORE_BASE + table_stream[t]].vector_mask[table_vector[t]];
     endfunction
 
+    // Program order compares vector indices, which do not wrap. The unit's modulo compare
+    // agrees with it only while load and store lie fewer than 2^15 apart.
+    function bit store_older(int t, int v);
+      return table_vector[t] < v;
+    endfunction
+
     // The youngest store older than load vector (k, v) that writes byte b, or -1
     function int provider(int k, int v, int b);
       line_t line;
@@ -409,7 +408,7 @@ package mdu_ref_pkg;
         return -1;
       for (int i = line_writers[line].size() - 1; i >= 0; i--) begin
         t = line_writers[line][i];
-        if (table_mask(t)[b] && store_older(seq_t'(table_vector[t]), seq_t'(v)))
+        if (table_mask(t)[b] && store_older(t, v))
           return t;
       end
       return -1;

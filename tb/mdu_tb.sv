@@ -14,6 +14,7 @@ module mdu_tb;
   localparam int FORWARD_BOUND = 10;
 
   localparam int RUN_LIMIT = 60000;
+  localparam int SEQ_HALF = 1 << (SEQ_BITS - 1);
   localparam int STALL_LIMIT = 3000;
 
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -29,7 +30,7 @@ module mdu_tb;
   localparam logic [11:0] REG_STORE_INSERT = 12'h028;
   localparam logic [11:0] REG_STORE_DRAIN = 12'h02C;
 
-  typedef enum int {VALUE_HASH, VALUE_PREFIX, VALUE_COPY} value_mode_t;
+  typedef enum int {VALUE_HASH, VALUE_PREFIX, VALUE_COPY, VALUE_INVERSE} value_mode_t;
 
   // Clocks
 
@@ -400,6 +401,7 @@ module mdu_tb;
     int next_deliver;
     int delivered_elements;
     int hold_seq;
+    longint last_send;
 
     function new(stream_ref source, bit bypass_value);
       stream = source;
@@ -421,6 +423,7 @@ module mdu_tb;
       next_deliver = 0;
       delivered_elements = 0;
       hold_seq = -1;
+      last_send = 0;
     endfunction
   endclass
 
@@ -535,6 +538,7 @@ module mdu_tb;
   status_ref status_model;
 
   longint cycle;
+  longint run_limit;
   longint last_progress;
   int core_reset_cycles;
   int fabric_reset_cycles;
@@ -660,15 +664,19 @@ module mdu_tb;
   endfunction
 
   // Descriptors go out in a shuffled order, with start on the last one.
-  function automatic kernel_run issue(kernel_ref kernel, value_mode_t mode = VALUE_HASH, bit shuffle = 0);
+  function automatic kernel_run issue(kernel_ref kernel, value_mode_t mode = VALUE_HASH, bit shuffle = 0,
+                                      bit stores_first = 0);
     kernel_run run;
     int order [$];
+    int s;
     kernel.finalize();
     run = new(kernel, next_run_id, mode);
     next_run_id++;
-    for (int s = 0; s < STREAMS; s++)
+    for (int i = 0; i < STREAMS; i++) begin
+      s = stores_first ? (i + STORE_BASE) % STREAMS : i;
       if (kernel.has(s))
         order.push_back(s);
+    end
     if (shuffle)
       order.shuffle();
     if (order.size() == 0)
@@ -695,6 +703,7 @@ module mdu_tb;
     end
     track.sent[seq] = 1;
     track.forwarded[seq] = forwarded;
+    track.last_send = cycle;
     consumer_held[k]++;
     if (consumer_held[k] > LOAD_WINDOW + FWD_CREDITS)
       fail($sformatf("consumer of load %0d holds %0d vectors, more than its %0d buffers", k, consumer_held[k],
@@ -706,14 +715,27 @@ module mdu_tb;
     last_progress = cycle;
   endfunction
 
+  // masked bytes of a line, highest first, with -- for a gap in the mask
+  function automatic string masked_text(data_t data, mask_t mask);
+    string text;
+    text = "";
+    for (int b = 31; b >= 0; b--)
+      if (mask[b])
+        text = {text, $sformatf("%h", data[b*8 +: 8])};
+      else if (mask & ((32'd1 << b) - 32'd1) && text != "")
+        text = {text, "--"};
+    return text;
+  endfunction
+
   function automatic void check_load_data(kernel_run run, int k, int seq, data_t data, string path);
     data_t expected;
     bit missing;
     mask_t mask;
     expected = run.kernel.expected(k, seq, memory, missing);
-    if (missing)
-      fail($sformatf("load %0d vector %0d returned on %s before an older store's data arrived", k, seq, path));
     mask = run.kernel.streams[k].vector_mask[seq];
+    if (missing)
+      fail($sformatf("load %0d vector %0d returned %s on %s before an older store's data arrived", k, seq,
+                     masked_text(data, mask), path));
     for (int b = 0; b < 32; b++)
       if (mask[b] && data[b*8 +: 8] !== expected[b*8 +: 8])
         fail($sformatf("load %0d vector %0d byte %0d on %s: got %h, expected %h", k, seq, b, path,
@@ -867,7 +889,7 @@ module mdu_tb;
       seq = accepted_seq[i];
       if (run.kernel.streams[k].vector_line[seq] == mem_store_line &&
           (run.kernel.streams[k].vector_mask[seq] & mem_store_mask) != 0 &&
-          store_older(seq_t'(run.kernel.table_vector[t]), seq_t'(seq)))
+          run.kernel.store_older(t, seq))
         fail($sformatf("load %0d vector %0d accepted in the cycle of the older store %0d", k, seq, t));
     end
 
@@ -974,6 +996,9 @@ module mdu_tb;
   // Store beats
   function automatic logic [63:0] store_value(kernel_run run, int s, int e);
     logic [63:0] sum;
+    logic [63:0] value;
+    logic [31:0] address;
+    data_t line;
     case (run.value_mode)
       VALUE_PREFIX: begin
         sum = 64'(run.loads[0].element_value[e][31:0] + run.loads[1].element_value[e][31:0]);
@@ -981,6 +1006,16 @@ module mdu_tb;
       end
       VALUE_COPY:
         return run.loads[0].element_value[e];
+
+      // every byte differs from memory, so a stale read fails on its first byte
+      VALUE_INVERSE: begin
+        address = run.fabric_streams[s].element_address[e];
+        line = memory.read(address[31:5]);
+        value = '0;
+        for (int b = 0; b < run.fabric_streams[s].width; b++)
+          value[b*8 +: 8] = ~line[(int'(address[4:0]) + b) * 8 +: 8];
+        return value;
+      end
       default:
         return element_hash(run.id, s, e);
     endcase
@@ -1292,7 +1327,7 @@ module mdu_tb;
       scramble_descriptor();
     if (!store_valid)
       scramble_store();
-    if (cycle > RUN_LIMIT)
+    if (cycle > run_limit)
       fail("watchdog: run too long");
     if (!pin_core_rst_n) begin
       core_reset_cycles++;
@@ -2372,6 +2407,68 @@ module mdu_tb;
     store_port_hold = 0;
     wait_quiet();
     check_counters("drain_stall");
+
+    // loads 2^15 and more past a store still in the table
+    far_loads_drain_held();
+    far_loads_late_data();
+    check_counters("drain_stall far loads");
+  endtask
+
+  // Load 0 reads one word SEQ_HALF + 64 times, and store 0 writes it at element 0. The drain
+  // stays held until load 0 has sent nothing for QUIET cycles after vector SEQ_HALF - 1, since
+  // the later loads may wait for the drain. Every load after the first must read the store.
+  task automatic far_loads_drain_held();
+    localparam int VECTORS = SEQ_HALF + 64;
+
+    // QUIET must stay below STALL_LIMIT, or the watchdog ends the run while the drain is held.
+    localparam int QUIET = 2000;
+    kernel_ref kernel;
+    kernel_run run;
+    load_track track;
+
+    set_environment(100, 100, 0, 0, 0);
+    kernel = new_kernel();
+    kernel.add(stream_1d(1, 0, 3, 32'h0003_0000, 32'd1, 32'd0));
+    kernel.add(stream_1d(0, 0, 3, 32'h0003_0000, 32'(VECTORS), 32'd0));
+    run = issue(kernel, VALUE_INVERSE, 0, 1);
+    run.drain_limit = 0;
+    run_limit = cycle + 3 * VECTORS;
+    track = run.loads[0];
+
+    while (!run.started || track.oldest_unsent < SEQ_HALF)
+      @(posedge core_clk);
+    while (track.oldest_unsent < track.count && cycle - track.last_send < QUIET)
+      @(posedge core_clk);
+    $display("far loads: %0d of %0d sent before the store drained", track.oldest_unsent, track.count);
+    run.drain_limit = -1;
+    wait_quiet();
+  endtask
+
+  // Load 0 reads 0x32000 SEQ_HALF times, then 0x31000 SEQ_HALF times, and store 0 writes
+  // 0x31000 at element 0 with every ready high. Its beat is sent BEAT_DELAY cycles after the
+  // first half of the loads has been taken, so the second half meets the store without data.
+  task automatic far_loads_late_data();
+    localparam int VECTORS = 2 * SEQ_HALF;
+    localparam int BEAT_DELAY = 200;
+    kernel_ref kernel;
+    kernel_run run;
+    load_track track;
+
+    set_environment(100, 100, 0, 0, 0);
+    kernel = new_kernel();
+    kernel.add(stream_1d(1, 0, 3, 32'h0003_1000, 32'd1, 32'd0));
+    kernel.add(stream_2d(0, 0, 3, 32'h0003_2000, SEQ_HALF, 0, 2, -32'h1000));
+    run = issue(kernel, VALUE_INVERSE, 0, 1);
+    run.hold_beat = 0;
+    run_limit = cycle + 3 * VECTORS;
+    track = run.loads[0];
+
+    // The beat must not wait for any load of the second half, since they all need its data.
+    while (!run.started || track.oldest_unsent < SEQ_HALF)
+      @(posedge core_clk);
+    core_cycles(BEAT_DELAY);
+    run.hold_beat = -1;
+    wait_quiet(VECTORS);
   endtask
 
   // Cut descriptors and stray dimension beats. The kernel must run as if only the good
@@ -3720,6 +3817,7 @@ module mdu_tb;
     status_model = new();
     failed = 0;
     cycle = 0;
+    run_limit = RUN_LIMIT;
     last_progress = 0;
     core_reset_cycles = 0;
     fabric_reset_cycles = 0;
