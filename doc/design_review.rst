@@ -344,3 +344,13 @@ RTL change. The faults below were in the text and in the bench's reach.
      - low
      - Example restated.
      - ``drain_stall``
+   * - W5
+     - No bench run crossed the wrap at 2^16, so neither a store at 65535
+       against a load at 0 nor the drained count rolling over was ever
+       simulated, and the reference model refused longer streams.
+     - low
+     - The model takes streams of up to 2^17 elements and the bench maps
+       port sequence numbers to vector indices. A case runs 98,400 elements
+       across the wrap with the drain held around it.
+     - ``drain_stall`` (fails with a compare that ignores the wrap, and with
+       a drained count that stops at 65535)

@@ -356,9 +356,10 @@ generated, in table order, while the table holds fewer entries than the
 effective watermark. It stays in the table, and is seen by lookups, until
 ``mem_store`` accepts it. A load vector of stream k with sequence number n
 starts its lookup only when every store stream that may overlap stream k has
-inserted all of its vectors below n, or has finished, and only while n is less
-than 2^15 above the sequence number of the oldest vector that each such store
-stream has in the table (counted modulo 2^16). The lookup takes an entry as
+inserted all of its vectors below n, or has finished, and only while n is
+fewer than 2^15 numbers past the oldest vector that each such store stream
+still has in the table. A load never lags that vector, so the unit holds it
+only at 2^15 to 3 * 2^14 - 1 past, modulo 2^16. The lookup takes an entry as
 older when n minus the entry's sequence number, modulo 2^16, lies in 1 to
 32767, and the second condition keeps that true for every entry. A stream that
 reaches the bound waits until that store drains. For example, a load stream

@@ -10,9 +10,9 @@ package mdu_ref_pkg;
   // Loads are streams 0 to 3 of a kernel, stores 4 and 5
   localparam int STORE_BASE = LOAD_PORTS;
 
-  // Elements beyond this are a fault of the test, not of the design. Up to this size a vector's
-  // index is its sequence number without the wrap.
-  localparam int MAX_ELEMENTS = 1 << SEQ_BITS;
+  // Elements beyond this are a fault of the test, not of the design. The model numbers vectors
+  // from 0 without the wrap, and the unit's sequence number is that index modulo 2^16.
+  localparam int MAX_ELEMENTS = 1 << (SEQ_BITS + 1);
 
   // CONFIG bits 31:24
   localparam int CONFIG_VERSION = 3;

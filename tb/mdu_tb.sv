@@ -326,10 +326,10 @@ module mdu_tb;
     pin_store_stream = store_stream;
     pin_store_data = store_data;
     pin_fwd_credit = fwd_credit;
-    mem_load0_ready = memory_ready[0] && !(mem_load0_valid && int'(mem_load0_seq) >= consumer_limit[0]);
-    mem_load1_ready = memory_ready[1] && !(mem_load1_valid && int'(mem_load1_seq) >= consumer_limit[1]);
-    mem_load2_ready = memory_ready[2] && !(mem_load2_valid && int'(mem_load2_seq) >= consumer_limit[2]);
-    mem_load3_ready = memory_ready[3] && !(mem_load3_valid && int'(mem_load3_seq) >= consumer_limit[3]);
+    mem_load0_ready = memory_ready[0] && !(mem_load0_valid && consumer_refuses(0, mem_load0_seq));
+    mem_load1_ready = memory_ready[1] && !(mem_load1_valid && consumer_refuses(1, mem_load1_seq));
+    mem_load2_ready = memory_ready[2] && !(mem_load2_valid && consumer_refuses(2, mem_load2_seq));
+    mem_load3_ready = memory_ready[3] && !(mem_load3_valid && consumer_refuses(3, mem_load3_seq));
     pin_mem_load0_ready = mem_load0_ready;
     pin_mem_load1_ready = mem_load1_ready;
     pin_mem_load2_ready = mem_load2_ready;
@@ -688,6 +688,24 @@ module mdu_tb;
 
   // Core-side checks and models
 
+  // The ports carry the vector index modulo 2^16. A correct unit only shows vectors within the
+  // window of the stream's oldest unsent one, so we take the index nearest to that vector.
+  function automatic int vector_index(kernel_run run, int k, logic [SEQ_BITS-1:0] seq);
+    int base;
+    logic signed [SEQ_BITS-1:0] offset;
+    if (run == null)
+      return int'(seq);
+    if (run.loads[k] == null)
+      return int'(seq);
+    base = run.loads[k].oldest_unsent;
+    offset = seq - SEQ_BITS'(base);
+    return base + int'(offset);
+  endfunction
+
+  function automatic bit consumer_refuses(int k, logic [SEQ_BITS-1:0] seq);
+    return vector_index(current_run, k, seq) >= consumer_limit[k];
+  endfunction
+
   function automatic void note_send(kernel_run run, int k, int seq, bit forwarded);
     load_track track;
     track = run.loads[k];
@@ -763,8 +781,8 @@ module mdu_tb;
       fail($sformatf("%s vector of load %0d, a stream the kernel does not have", path, k));
       return 0;
     end
-    if (seq >= run.loads[k].count) begin
-      fail($sformatf("%s vector %0d of load %0d beyond its %0d vectors", path, seq, k, run.loads[k].count));
+    if (seq < 0 || seq >= run.loads[k].count) begin
+      fail($sformatf("%s vector %0d of load %0d outside its %0d vectors", path, seq, k, run.loads[k].count));
       return 0;
     end
     if (line_visible && line !== run.kernel.streams[k].vector_line[seq])
@@ -788,7 +806,7 @@ module mdu_tb;
     for (int k = 0; k < LOAD_PORTS; k++) begin
       if (load_valid[k] !== 1'b1)
         continue;
-      seq = int'(load_seq[k]);
+      seq = vector_index(current_run, k, load_seq[k]);
 
       // The consumer may refuse a vector outside the window, so one that is only presented
       // is checked as well.
@@ -831,7 +849,7 @@ module mdu_tb;
     if (!fwd_valid)
       return;
     k = int'(fwd_stream);
-    seq = int'(fwd_seq);
+    seq = vector_index(current_run, k, fwd_seq);
     if (credits[k] == 0)
       fail($sformatf("forward of load %0d vector %0d without a credit", k, seq));
     credits[k]--;
@@ -2412,6 +2430,10 @@ module mdu_tb;
     far_loads_drain_held();
     far_loads_late_data();
     check_counters("drain_stall far loads");
+
+    // loads and stores across the sequence number wrap
+    loads_across_wrap();
+    check_counters("drain_stall wrap");
   endtask
 
   // Load 0 reads one word SEQ_HALF + 64 times, and store 0 writes it at element 0. The drain
@@ -2469,6 +2491,83 @@ module mdu_tb;
     core_cycles(BEAT_DELAY);
     run.hold_beat = -1;
     wait_quiet(VECTORS);
+  endtask
+
+  // Store 0 writes a word every 8 bytes and load element i reads the word of store element
+  // i - DISTANCE, one element a vector in both. The drain is held from WRAP - 2 * DISTANCE
+  // until the loads past the wrap have stopped, so loads at sequence numbers 0 to DISTANCE - 1
+  // must take the last DISTANCE stores before the wrap as older and forward from them. The
+  // drain also stops for short random stretches throughout. The streams run 96 elements past
+  // 3 * SEQ_HALF, so the loads also pass 2^15 after the wrap with stores in the table.
+  task automatic loads_across_wrap();
+    localparam int ELEMENTS = 3 * SEQ_HALF + 96;
+    localparam int DISTANCE = 8;
+    localparam int WRAP = 2 * SEQ_HALF;
+    localparam logic [31:0] BASE = 32'h0200_0000;
+    localparam int QUIET = 300;
+
+    // A load never runs more than a table's depth past the oldest undrained store, so with the
+    // drain free the stream moves again within a few cycles. SEND_LIMIT lies well below
+    // STALL_LIMIT, so this check names the stall before the watchdog does.
+    localparam int SEND_LIMIT = 500;
+    kernel_ref kernel;
+    kernel_run run;
+    load_track track;
+    longint start;
+    longint next_change;
+    int free_cycles;
+    longint last_send;
+    bit drain_free;
+
+    set_environment(100, 100, 0, 0, 1);
+    set_watermark(table_depth);
+    kernel = new_kernel();
+    kernel.add(stream_1d(1, 0, 2, BASE, 32'(ELEMENTS), 32'd8));
+    kernel.add(stream_1d(0, 0, 2, BASE - 32'(8 * DISTANCE), 32'(ELEMENTS), 32'd8));
+    run = issue(kernel, VALUE_INVERSE);
+    run.drain_limit = WRAP - 2 * DISTANCE;
+    run_limit = cycle + 3 * ELEMENTS;
+    track = run.loads[0];
+    start = cycle;
+    next_change = cycle + random_range(500, 4000);
+    free_cycles = 0;
+    last_send = -1;
+
+    while (!run.unit_done) begin
+      @(posedge core_clk);
+
+      // wrap hold
+      if (run.drain_limit >= 0 && run.drained >= run.drain_limit && cycle - track.last_send >= QUIET) begin
+        if (track.oldest_unsent < WRAP + DISTANCE)
+          fail($sformatf("wrap: loads stopped at vector %0d with the drain held at store %0d", track.oldest_unsent,
+                         run.drained));
+        $display("wrap: %0d loads sent with the drain held at store %0d", track.oldest_unsent, run.drained);
+        run.drain_limit = -1;
+      end
+
+      // random stretches
+      if (cycle >= next_change) begin
+        store_port_hold = !store_port_hold;
+        next_change = cycle + (store_port_hold ? random_range(20, 300) : random_range(500, 4000));
+      end
+
+      // load progress while the drain is free
+      drain_free = !store_port_hold && !(run.drain_limit >= 0 && run.drained >= run.drain_limit);
+      if (track.last_send != last_send || track.oldest_unsent >= track.count)
+        free_cycles = 0;
+      else if (drain_free)
+        free_cycles++;
+      last_send = track.last_send;
+      if (free_cycles > SEND_LIMIT)
+        fail($sformatf("wrap: load vector %0d (sequence number %0d) waits %0d cycles, drain free at store %0d",
+                       track.oldest_unsent, track.oldest_unsent % WRAP, SEND_LIMIT, run.drained));
+    end
+    store_port_hold = 0;
+    wait_quiet();
+    for (int v = WRAP; v < WRAP + DISTANCE; v++)
+      if (!track.forwarded[v])
+        fail($sformatf("wrap: load vector %0d went to memory while store %0d was in the table", v, v - DISTANCE));
+    $display("wrap: %0d elements in %0d cycles", ELEMENTS, run.done_cycle - start);
   endtask
 
   // Cut descriptors and stray dimension beats. The kernel must run as if only the good
