@@ -44,9 +44,8 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 
-set core_area [expr {($cell_area + $macro_area) / $::core_utilisation}]
-set core_width [expr {round(sqrt($core_area / $::core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($::core_aspect * $core_width / $row_height) * $row_height}]
+lassign $::core_size core_width core_height
+set start_utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set margin_x [expr {$::core_margin_sites * $site_width}]
 set margin_y [expr {$::core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -56,8 +55,8 @@ lassign $::die_aspect_range aspect_min aspect_max
 if {$die_aspect < $aspect_min || $die_aspect > $aspect_max} {
   error "die aspect [format %.4f $die_aspect] is outside $::die_aspect_range"
 }
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height $die_aspect]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $die_aspect [expr {100 * $start_utilisation}]]
 
 initialize_floorplan -site $::site \
   -die_area [list 0 0 $die_width $die_height] \

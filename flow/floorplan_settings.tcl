@@ -1,7 +1,10 @@
 # Floorplan settings shared by the floorplan stage and its check
 
 # outline
+# The core was sized at RTL freeze (commit 447d46d) for 54% starting
+# utilisation and is kept since, so later netlists start at their own.
 set ::core_utilisation 0.54
+set ::core_size {134.892 162.000}
 set ::core_aspect 1.2
 set ::die_aspect_range {1.19 1.21}
 set ::core_margin_sites 40

@@ -6,7 +6,6 @@ source $project_dir/flow/floorplan_settings.tcl
 # Bounds leave room for the 8 to 24% of cell growth that ASAP7 blocks show from the scan netlist to routing.
 set region_density_limit 0.70
 set placed_utilisation_limit 0.75
-set utilisation_tolerance 0.005
 set slvt_share_limit 0.25
 
 if {[info exists ::env(PLACED_ODB)]} {
@@ -86,10 +85,16 @@ foreach inst [$block getInsts] {
 }
 set start_utilisation [expr {($sized_area + $macro_area) / $core_area}]
 set placed_utilisation [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilisation: %.1f%% at the start (target %.0f%%), %.1f%% placed" \
+puts [format "utilisation: %.1f%% at the start (%.0f%% at RTL freeze), %.1f%% placed" \
   [expr {100 * $start_utilisation}] [expr {100 * $::core_utilisation}] [expr {100 * $placed_utilisation}]]
-if {abs($start_utilisation - $::core_utilisation) > $utilisation_tolerance} {
-  fail [format "outline gives %.1f%% utilisation, not %.0f%%" [expr {100 * $start_utilisation}] [expr {100 * $::core_utilisation}]]
+
+# core as sized at RTL freeze
+lassign $::core_size frozen_width frozen_height
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  fail [format "core is %.3f x %.3f um, not %.3f x %.3f um as fixed at RTL freeze" \
+    $core_width $core_height $frozen_width $frozen_height]
 }
 if {$placed_utilisation > $placed_utilisation_limit} {
   fail [format "placed utilisation %.1f%% is above %.0f%%" [expr {100 * $placed_utilisation}] [expr {100 * $placed_utilisation_limit}]]
