@@ -318,7 +318,8 @@ RTL change. The faults below were in the text and in the bench's reach.
      - A load stream waits while it is 2^15 or more past the oldest entry of
        an overlapping store stream (rule 2). An assertion checks the
        distance for every load in the lookup register.
-     - ``drain_stall`` (both cases; both fail without the fix)
+     - ``drain_stall`` (both cases, every load port against both store
+       streams; each of the eight gates fails the run when it never holds)
    * - W2
      - A fabric that sends the beat of store 0 only after it has taken load
        vector 32768 of a stream that rereads the store's bytes deadlocks,

@@ -118,15 +118,15 @@ without the bound a load could run 32768 past a store that waits for its beat
 or for ``mem_store_ready`` and take it as younger. The table counts the
 drained vectors of each store stream from the kernel's start. A kernel starts
 with the table empty and a stream's entries drain in order, so that count is
-the sequence number of the stream's oldest entry. A load never lags that entry
-by more than a few numbers, because the entry before it drained only after its
-beat, and the fabric sends that beat only after taking the loads of its
-firing. A distance near 2^16 is such a lag, and a stream is held only at a
-distance of 2^15 to 3 * 2^14 - 1 (top bits 10). Replays keep the distance of
-their admission, which only shrinks as stores drain, and an assertion in the
-lookup checks it for every load in the lookup register. The loads that the
-bound holds are 2^15 or more past the held store, and the fabric must not make
-that store's beat wait for them, so the bound cannot deadlock.
+the sequence number of the stream's oldest entry. A load never lags that
+entry, because the entry before it drained only after its beat, and the fabric
+sends that beat only after taking the loads of its firing. A stream is held at
+a distance of 2^15 to 3 * 2^14 - 1 (top bits 10), which a stream stepping one
+number at a time cannot jump. Replays keep the distance of their admission,
+which only shrinks as stores drain, and an assertion in the lookup checks it
+for every load in the lookup register. The loads that the bound holds are 2^15
+or more past the held store, and the fabric must not make that store's beat
+wait for them, so the bound cannot deadlock.
 
 Rule 6 keeps the plan's count of parked and in-pipeline loads, extended to
 the memory queue, and adds the window. With the count alone, four younger
@@ -382,7 +382,10 @@ divided by 0.54. The first estimate, 50,000 cells at about 0.17 um2 a cell,
 gave about (8,500 + 1,873) / 0.54 = 19,200 um2. At RTL freeze the core is
 134.892 um by 162.000 um (21,852 um2), of which 54% is 11,800 um2 for the
 synthesised cells with their scan flops and the macros, and the die with its
-margins is 139.212 um by 167.400 um. The outline is fixed from then on.
+margins is 139.212 um by 167.400 um. The outline is fixed from then on, so a
+later netlist starts at its own utilisation. The current one, with the
+``STATUS`` clear and the bound of rule 2, has 10,106 um2 of cells and starts
+at 54.8%.
 
 The forward copy stands as a column of four macros about 15 um inside the
 west edge, pins facing east toward the table. The band between it and the

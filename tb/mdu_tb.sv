@@ -2436,59 +2436,111 @@ module mdu_tb;
     check_counters("drain_stall wrap");
   endtask
 
-  // Load 0 reads one word SEQ_HALF + 64 times, and store 0 writes it at element 0. The drain
-  // stays held until load 0 has sent nothing for QUIET cycles after vector SEQ_HALF - 1, since
-  // the later loads may wait for the drain. Every load after the first must read the store.
+  // far loads
+  // A far load runs SEQ_HALF vectors on other lines, so they go to memory on every port at
+  // once, and then FAR_TAIL vectors on one word that a store stream writes at element 0. The
+  // first vector on the word lies exactly SEQ_HALF past that store.
+  localparam int FAR_TAIL = 64;
+
+  function automatic stream_ref far_load(int k, logic [31:0] word);
+    return stream_2d(0, k, 3, word - 32'(SEQ_HALF / FAR_TAIL * 32), FAR_TAIL, 0, SEQ_HALF / FAR_TAIL + 1, 32);
+  endfunction
+
+  function automatic int fewest_sent(kernel_run run);
+    int fewest;
+    fewest = run.loads[0].oldest_unsent;
+    for (int k = 1; k < LOAD_PORTS; k++)
+      if (run.loads[k].oldest_unsent < fewest)
+        fewest = run.loads[k].oldest_unsent;
+    return fewest;
+  endfunction
+
+  function automatic longint latest_send(kernel_run run);
+    longint latest;
+    latest = run.loads[0].last_send;
+    for (int k = 1; k < LOAD_PORTS; k++)
+      if (run.loads[k].last_send > latest)
+        latest = run.loads[k].last_send;
+    return latest;
+  endfunction
+
+  function automatic void check_far_stop(kernel_run run, string phase);
+    for (int k = 0; k < LOAD_PORTS; k++)
+      if (run.loads[k].oldest_unsent != SEQ_HALF)
+        fail($sformatf("%s: load %0d stopped at vector %0d, expected %0d", phase, k, run.loads[k].oldest_unsent,
+                       SEQ_HALF));
+  endfunction
+
+  // Store 0 writes a word at 0x30000 and store 1 one at 0x38000, each at element 0. Load 0
+  // rereads the word of store 0 SEQ_HALF + FAR_TAIL times, so its vectors 1 to SEQ_HALF - 1 are
+  // forwarded, load 1 is a far load on the same word, and loads 2 and 3 are far loads on the
+  // word of store 1. The drain stays held until no load has sent anything for QUIET cycles
+  // after every load has passed vector SEQ_HALF - 1. Each load must stop at vector SEQ_HALF,
+  // and every later vector on a word must read its store.
   task automatic far_loads_drain_held();
-    localparam int VECTORS = SEQ_HALF + 64;
+    localparam int VECTORS = SEQ_HALF + FAR_TAIL;
+    localparam logic [31:0] WORD0 = 32'h0003_0000;
+    localparam logic [31:0] WORD1 = 32'h0003_8000;
 
     // QUIET must stay below STALL_LIMIT, or the watchdog ends the run while the drain is held.
     localparam int QUIET = 2000;
     kernel_ref kernel;
     kernel_run run;
-    load_track track;
 
     set_environment(100, 100, 0, 0, 0);
     kernel = new_kernel();
-    kernel.add(stream_1d(1, 0, 3, 32'h0003_0000, 32'd1, 32'd0));
-    kernel.add(stream_1d(0, 0, 3, 32'h0003_0000, 32'(VECTORS), 32'd0));
+    kernel.add(stream_1d(1, 0, 3, WORD0, 32'd1, 32'd0));
+    kernel.add(stream_1d(1, 1, 3, WORD1, 32'd1, 32'd0));
+    kernel.add(stream_1d(0, 0, 3, WORD0, 32'(VECTORS), 32'd0));
+    kernel.add(far_load(1, WORD0));
+    kernel.add(far_load(2, WORD1));
+    kernel.add(far_load(3, WORD1));
     run = issue(kernel, VALUE_INVERSE, 0, 1);
     run.drain_limit = 0;
     run_limit = cycle + 3 * VECTORS;
-    track = run.loads[0];
 
-    while (!run.started || track.oldest_unsent < SEQ_HALF)
+    while (!run.started || fewest_sent(run) < SEQ_HALF)
       @(posedge core_clk);
-    while (track.oldest_unsent < track.count && cycle - track.last_send < QUIET)
+    while (cycle - latest_send(run) < QUIET)
       @(posedge core_clk);
-    $display("far loads: %0d of %0d sent before the store drained", track.oldest_unsent, track.count);
+    $display("far loads: %0d %0d %0d %0d of %0d sent before the stores drained", run.loads[0].oldest_unsent,
+             run.loads[1].oldest_unsent, run.loads[2].oldest_unsent, run.loads[3].oldest_unsent, VECTORS);
+    check_far_stop(run, "far loads, drain held");
     run.drain_limit = -1;
     wait_quiet();
   endtask
 
-  // Load 0 reads 0x32000 SEQ_HALF times, then 0x31000 SEQ_HALF times, and store 0 writes
-  // 0x31000 at element 0 with every ready high. Its beat is sent BEAT_DELAY cycles after the
-  // first half of the loads has been taken, so the second half meets the store without data.
+  // Store 0 writes 0x48000 and store 1 writes 0x40000 at element 0, with every ready high, and
+  // the fabric holds both beats until BEAT_DELAY cycles after every load has sent vector
+  // SEQ_HALF - 1. Loads 0 and 1 are far loads on the word of store 1 and loads 2 and 3 on that
+  // of store 0, the other way round from far_loads_drain_held, so that each load port meets
+  // the bound against both store streams between the two cases. Each load must stop at vector
+  // SEQ_HALF until its store has drained.
   task automatic far_loads_late_data();
-    localparam int VECTORS = 2 * SEQ_HALF;
+    localparam int VECTORS = SEQ_HALF + FAR_TAIL;
+    localparam logic [31:0] WORD0 = 32'h0004_8000;
+    localparam logic [31:0] WORD1 = 32'h0004_0000;
     localparam int BEAT_DELAY = 200;
     kernel_ref kernel;
     kernel_run run;
-    load_track track;
 
     set_environment(100, 100, 0, 0, 0);
     kernel = new_kernel();
-    kernel.add(stream_1d(1, 0, 3, 32'h0003_1000, 32'd1, 32'd0));
-    kernel.add(stream_2d(0, 0, 3, 32'h0003_2000, SEQ_HALF, 0, 2, -32'h1000));
+    kernel.add(stream_1d(1, 0, 3, WORD0, 32'd1, 32'd0));
+    kernel.add(stream_1d(1, 1, 3, WORD1, 32'd1, 32'd0));
+    kernel.add(far_load(0, WORD1));
+    kernel.add(far_load(1, WORD1));
+    kernel.add(far_load(2, WORD0));
+    kernel.add(far_load(3, WORD0));
     run = issue(kernel, VALUE_INVERSE, 0, 1);
     run.hold_beat = 0;
     run_limit = cycle + 3 * VECTORS;
-    track = run.loads[0];
 
-    // The beat must not wait for any load of the second half, since they all need its data.
-    while (!run.started || track.oldest_unsent < SEQ_HALF)
+    // The beats must not wait for any load past SEQ_HALF - 1, since those need their data.
+    while (!run.started || fewest_sent(run) < SEQ_HALF)
       @(posedge core_clk);
     core_cycles(BEAT_DELAY);
+    check_far_stop(run, "far loads, late data");
     run.hold_beat = -1;
     wait_quiet(VECTORS);
   endtask
