@@ -24,19 +24,19 @@ Clocks and resets
      - 1.25 ns
      - 10 ns
      - everything but the registers
-     - 298 to 476 / 220 to 339 / 176 to 260
+     - 295 to 507 / 217 to 366 / 172 to 285
    * - ``fabric_clk``
      - 2.5 ns
      - 10 ns
      - AHB-Lite slave and registers
-     - 255 to 325 / 189 to 239 / 152 to 190
+     - 250 to 323 / 187 to 239 / 150 to 190
 
 The two clocks have no phase relation. The insertion is the range of the
 rising edge through each tree as the Liberty abstract gives it
 (``min_clock_tree_path`` and ``max_clock_tree_path``). Sign-off
 allows 40 ps of setup and 10 ps of hold uncertainty at the block's clock
 pins, and holds every port register within 62.5 ps of the mean clock
-arrival (41.3 ps at SS in the release run).
+arrival (58.7 ps at SS in run release_1_2).
 
 Both resets are asynchronous active-low pins, each synchronised by two flops
 in its own domain and also in the other one. Hold each one low for at least
@@ -131,8 +131,9 @@ register is given under Views below. Sign-off drives every input with a
 clock latency left out, and have no hold requirement. In scan shift every
 port gets half of the 10 ns period.
 
-Inside the block, the worst hold slack at FF is +3.1 ps and the worst setup
-slack at SS +3.4 ps (sign-off, release run). A tile that times the
+Inside the block, the worst hold slack at FF is +2.9 ps in the functional
+and MBIST modes and -0.054 ps in scan shift, and the worst setup slack at SS
++3.3 ps (sign-off, run release_1_2). A tile that times the
 block flat, with both netlists and their parasitics in one session, can read
 hold inside the block a few picoseconds worse than the block read alone, so
 such a top should check the block's internal hold paths rather than assume
@@ -218,13 +219,13 @@ three points on each of those straps, 6 um apart and centred on the bump,
 each a 2 um square. Both layers are supply pins in the LEF abstract. M8 and
 M9 carry no signals.
 
-The currents below come from sign-off's static IR run of the release run
-(``signoff run`` at commit 9000361) on the power-virus workload at the typical
-corner and 800 MHz, 35.3 mW in all. ``make bump-currents`` sums, for each
+The currents below come from sign-off's static IR run of run release_1_2
+(``signoff run`` at commit 1108eb7) on the power-virus workload at the typical
+corner and 800 MHz, 35.8 mW in all. ``make bump-currents`` sums, for each
 source square, the branch currents of sign-off's IR tables that cross its
 edge (the tables give each branch's current as a magnitude), and checks that
-each rail's sources add up to its power over the supply voltage: 50.42 mA
-against 50.43 mA on both rails. They are estimates, because the macros' power
+each rail's sources add up to its power over the supply voltage: 51.13 mA
+against 51.14 mA on both rails. They are estimates, because the macros' power
 is the specification's SRAM model. The virus runs at its full rates, four
 lookups, one insert, one drain and one forward a cycle.
 
@@ -242,59 +243,59 @@ lookups, one insert, one drain and one forward a cycle.
      - 25, 25
      - 21.875 and 28.125
      - 6
-     - 9.43
+     - 9.47
    * - ``bump_0_2``
      - VDD
      - 25, 125
      - 21.875 and 28.125
      - 6
-     - 10.14
+     - 10.35
    * - ``bump_1_1``
      - VDD
      - 75, 75
      - 71.875 and 78.125
      - 6
-     - 10.34
+     - 10.59
    * - ``bump_2_0``
      - VDD
      - 125, 25
      - 121.875 and 128.125
      - 6
-     - 10.00
+     - 10.02
    * - ``bump_2_2``
      - VDD
      - 125, 125
      - 121.875 and 128.125
      - 6
-     - 10.51
+     - 10.71
    * - ``bump_0_1``
      - VSS
      - 25, 75
      - 18.75, 25 and 31.25
      - 9
-     - 12.43
+     - 12.51
    * - ``bump_1_0``
      - VSS
      - 75, 25
      - 68.75, 75 and 81.25
      - 9
-     - 11.83
+     - 11.84
    * - ``bump_1_2``
      - VSS
      - 75, 125
      - 68.75, 75 and 81.25
      - 9
-     - 13.51
+     - 13.88
    * - ``bump_2_1``
      - VSS
      - 125, 75
      - 118.75, 125 and 131.25
      - 9
-     - 12.66
+     - 12.90
 
-The largest bump current is 13.5 mA, on the VSS bump at 75, 125.
+The largest bump current is 13.9 mA, on the VSS bump at 75, 125.
 
-The static drop of that run is 1.35% (9.42 mV) on VDD and 1.18% (8.25 mV) on
+The static drop of that run is 1.09% (7.64 mV) on VDD and 1.24% (8.67 mV) on
 VSS, against the 2.4% that sign-off applies. These figures are estimates on
 the same model.
 
@@ -315,22 +316,22 @@ depends on its length.
      - Clock
      - Flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 7
+   * - 0 to 6
      - ``core_clk``
-     - 845
+     - 849
      - inverted
-   * - 8 to 14
+   * - 7 to 14
      - ``core_clk``
-     - 844
+     - 848
      - true
    * - 15
      - ``fabric_clk``
-     - 338
+     - 344
      - true
 
 No chain changes clock, so there is no lockup latch. The chain order, flop
 by flop, is ``build/flow/7_scan_chains.txt``. On the final netlist of
-the release run our shift simulation (``make scan-shift``) passed 96 bits of
+run release_1_2 our shift simulation (``make scan-shift``) passed 96 bits of
 a pseudo-random pattern through every chain with no error.
 
 The memory BIST runs March C- with a solid and a checkerboard background,
@@ -342,7 +343,7 @@ cycles and stays high until the next start, and ``mbist_fail[j]`` is set when
 macro j returned a wrong word. Macros 0 to 3 are the forward copy and 4 to 7
 the drain copy.
 
-Sign-off's gate simulation of the final netlist of the release run ran the
+Sign-off's gate simulation of the final netlist of run release_1_2 ran the
 testbench's two MBIST runs, each from four initial register states, and both
 passed:
 
@@ -400,21 +401,21 @@ An input has scalar setup and hold arcs to the rising edge of its clock pin,
 and an output has clock-to-output tables over its load, so the clock
 insertion is inside the arcs and the tile sees the block's clock pin alone.
 ``VDD`` and ``VSS`` appear as plain pins without arcs. Note these limits of
-the model, with figures from ``make check-abstract`` on the release run:
+the model, with figures from ``make check-abstract`` on run release_1_2:
 
 * It carries no derate, because ``write_timing_model`` sets the SDC's
   derates aside. The 5% OCV and the macro's 10% take up to 65.6 ps of setup
-  and 53.0 ps of hold from a port's flat slack at SS, and 35.0 and 29.2 ps
+  and 52.7 ps of hold from a port's flat slack at SS, and 34.8 and 28.8 ps
   at FF. The tile must keep that margin at the block's ports or derate the
   arcs itself.
 * An output has one clock-to-output table, from the late arrival, which
   serves for hold too. The abstract therefore overstates hold at an output
-  by the spread between late and early arrival, up to 73.1 ps at SS and
-  39.7 ps at FF.
+  by the spread between late and early arrival, up to 73.6 ps at SS and
+  38.2 ps at FF.
 * An output's table adds its buffer's response to the load as if the load
   sat at the buffer. At the sign-off load of 10 fF the abstract's output
-  slack differs from the flat one by up to 26.8 ps for setup and 25.4 ps
-  for hold at SS, and 13.9 and 12.7 ps at FF, all in the group of the
+  slack differs from the flat one by up to 27.9 ps for setup and 25.4 ps
+  for hold at SS, and 14.4 and 13.0 ps at FF, all in the group of the
   memory port's outputs (680 ps budget).
 * The reset pins show plain setup arcs. In the SDC they are bounded by a
   maximum delay that leaves the clock latency out, which the tile must
@@ -425,7 +426,7 @@ pin, add the latency of the reference register to an input's budget and
 subtract it from an output's. These are the registers that the SDC names as
 reference pins, nearest the mean arrival at SS, and their late and early
 latency in ps with the SDC's 5% derate, read on the final database of run
-the release run in one session a corner:
+release_1_2 in one session a corner:
 
 .. list-table::
    :header-rows: 1
@@ -436,15 +437,15 @@ the release run in one session a corner:
      - TT
      - FF
    * - ``core_clk``
-     - ``u_fill.fill_out_data[232]``
-     - 447.1 / 393.1
-     - 317.6 / 279.3
-     - 244.0 / 214.8
+     - ``u_sdb.store_data_q[163]``
+     - 451.2 / 391.1
+     - 320.7 / 278.9
+     - 246.9 / 215.4
    * - ``fabric_clk``
-     - ``u_regs.u_fabric.counts[165]``
-     - 331.0 / 286.7
-     - 241.3 / 209.7
-     - 190.5 / 166.0
+     - ``u_regs.u_fabric.counts[72]``
+     - 332.5 / 287.8
+     - 242.9 / 211.0
+     - 191.9 / 167.2
 
 The SDC files are written by ``write_sdc`` from ``constraints/`` on the final
 database. Their budgets name those registers' clock pins, so they apply to
@@ -467,8 +468,8 @@ loads and derates above come from the same run. ``make check-lef-pins``
 holds the LEF's pins to the edges and layers of ``flow/pins.tcl``, the fill
 outputs to their inputs, the size to the die and the supply pins to the
 bump sources. Each check fails on a spoiled copy, and each stops on a
-missing file or a line it can't read. On the final database of the
-release run:
+missing file or a line it can't read. On the final database of run
+release_1_2:
 
 .. list-table::
    :header-rows: 1
@@ -488,43 +489,29 @@ release run:
    * - ``check-lef-pins-bad``
      - fails as it must, on ``ahb_haddr[0]``, moved from M4 to M5
 
-Release 1.1
------------
+Releases
+--------
 
 Release 1.1 changes two registers and nothing at the ports. A write to
-``STATUS`` now clears each of bits 2:0 (``desc_error``, ``store_error``,
+``STATUS`` clears each of bits 2:0 (``desc_error``, ``store_error``,
 ``credit_error``) written as 1, so software can clear an error without a
 core reset and keep the running kernel. ``CONFIG`` reads version 3. The
 interface specification gives the outcomes of a clear against an error
-event, a snapshot and each reset. Software that runs on both releases can
-tell them apart by the version and should wait for ``STATUS.loaded`` after
+event, a snapshot and each reset. Software that runs on several releases can
+tell release 1.0 by its version and should wait for ``STATUS.loaded`` after
 any reset before it reads or clears the error bits.
 
-Release 1.1 is built as an ECO on release 1.0's layout, so its pins, outline
-and placement are those of release 1.0, with 32 cells added in free sites.
-Its LEF (``views/release-1.1/mdu.lef``) is the same as release 1.0's, line
-for line. Its Liberty views (``views/release-1.1/mdu_*.lib``) differ from
-release 1.0's in the timing of 40 arcs by more than 1 ps at SS (the largest
-change in any entry of the arc's tables), from the new gates on the register
-write path and from the wires routed again around them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Arc
-     - Change at SS
-   * - ``ahb_haddr[9:3]`` setup
-     - +19.4 to +19.7 ps
-   * - ``ahb_haddr[2]`` setup
-     - +6.9 ps
-   * - ``mem_store_data[207]`` clock to output
-     - +17.9 ps
-   * - ``fill_out_data[114]`` clock to output
-     - +11.9 ps
-   * - ``ahb_hreadyout`` clock to output
-     - +8.8 ps
-   * - ``ahb_hwdata[4]`` hold
-     - +6.7 ps
-
-Each stays within its budget in the constraints. The figures come from
-the views that ``make eco-views`` wrote for the commit that holds them.
+Release 1.2 keeps release 1.1's registers and version, and holds a load
+stream short of 2^15 sequence numbers past the oldest undrained vector of
+each store stream that may overlap it (interface specification, Lookup and
+drain). The fabric must not make a store's beat wait for a load that far
+past it (Fabric, above). Release 1.2 is a new layout of that RTL in the
+same outline, with the same macro places and power grid. Its pins lie on the
+same edges and in the same regions, but the pin placer chose other places
+on this layout for almost all of them, so the tile must take release 1.2's
+LEF. Its Liberty views come from the new layout, and 7,849 of the 10,056
+timing tables at SS differ from release 1.0's by more than 1 ps in some entry.
+The largest changes are the clock to output of ``mem_store_valid`` (168 ps
+earlier), the setup of ``ahb_hwdata`` (up to 139 ps less), the clock to
+output of ``fwd_mask`` (up to 138 ps later) and the hold of ``scan_in`` (up
+to 121 ps more), so the tile must time against release 1.2's abstracts.

@@ -175,6 +175,22 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,526 um2 with macros at finish
+   * - `release_1_2 <release_1_2.rst>`_ (attempt B), make signoff in a clean clone of effd454 from an empty build folder, sign-off at 1108eb7 (SIGNOFF FAIL on slack alone, hold -0.054 ps in shift at FF, pending)
+     - 10_final, GDS and views
+     - +3.3 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - -0.054 (sign-off, FF, shift); +2.9 in the functional mode
+     - 0
+     - 0 router markers on the second route; sign-off drc passes; IR 1.09% and 1.24%
+     - 11,728 um2 of cells and 1,873 um2 of macros at finish (sign-off)
+   * - `release_1_2 attempt A <release_1_2.rst>`_, make signoff in a clean clone of 8d0d538, stopped in the first route (die 140.292 x 168.480 um, grown with the netlist)
+     - 9_route (stopped)
+     - -3.25 at placement
+     -
+     -
+     -
+     -
+     -
    * - `clean_both <eco_release_1_1.rst>`_, make signoff of both releases in a clean clone of 16606b0, ECO stages at 9d430af, second release 1.1 sign-off run at bfcaa52 (release 1.0 SIGNOFF PASS; release 1.1 FAIL on rebuilt, then SIGNOFF PASS on the same build with its views committed)
      - 10_final, GDS and views, both releases
      - +3.4 (sign-off, SS)

@@ -40,6 +40,15 @@ beat.
      - 28 of 30
      - 17 of 20
      - 7, 27, 97, 100, 110
+   * - commit 087ebf1, release 1.2's RTL (``STATUS`` clear and the bound of
+       rule 2), bench of commit c7f673a (``--only bench,mutants``)
+     - 27 of 30
+     - 18 of 20
+     - 1, 8, 29, 97, 110
+   * - commit 1108eb7, bench of commit bacf326 (sign-off run release_1_2)
+     - 28 of 30
+     - 18 of 20
+     - 8, 29, 97, 110
 
 Mutant 94
 ---------
@@ -70,9 +79,15 @@ expected 7e`` in column 2).
 Survivors
 ---------
 
-Five mutants still survive. They stay listed here, and none of them was
-answered by changing the design. The reasons rest on the interface
-specification, section named in each row.
+Four mutants survive in sign-off run release_1_2. They stay listed here, and
+none of them was answered by changing the design. The reasons rest on the
+interface specification, section named in each row. The RTL of release 1.2
+changed the draw, so the numbers differ from earlier runs (7 became 8 and 27
+became 29, and 100 is now 104, which the ``desc_errors`` run catches).
+Mutant 1 of the first draw on that RTL held load port 2's gate against store
+stream 1 open (a bit of its distance stuck at 0). The far-load cases of
+``drain_stall`` then used load stream 0 and store stream 0 alone, and now
+hold every load port against both store streams, which catches it.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +96,10 @@ specification, section named in each row.
    * - Mutant
      - Change
      - Why no run sees it
-   * - 7, 110
+   * - 8, 110
      - The core copy of ``CTRL.bypass`` is loaded on the inverted handshake
-       condition (7) or in every cycle (110), in ``rtl/mdu_regs_core.sv``
-       line 84.
+       condition (8) or in every cycle (110), in ``rtl/mdu_regs_core.sv``
+       line 85.
      - The copy then follows the data that the fabric side holds steady for
        the handshake, one core cycle behind, so a new value arrives a few
        cycles earlier than through the handshake. A write only has to reach
@@ -93,7 +108,7 @@ specification, section named in each row.
        the last value sent before the reset, but ``desc_ready`` stays low
        until the core has received the full set of registers (Kernels and
        streams).
-   * - 27
+   * - 29
      - An entry of a store stream that may not overlap the load is compared
        with it as if it might (``pair`` stuck at 1 in
        ``rtl/mdu_table_entry.sv`` line 93).
@@ -102,18 +117,12 @@ specification, section named in each row.
        the hit stays clear. The pair flag only saves compares (Lookup and
        drain).
    * - 97
-     - ``next_write`` stuck at 0 in ``rtl/mdu_regs_fabric.sv`` line 73, so
+     - ``next_write`` stuck at 0 in ``rtl/mdu_regs_fabric.sv`` line 75, so
        the read data register is also loaded in the address phase of a
        write.
      - Only ``ahb_hrdata`` during the data phase of a write changes.
        AHB-Lite gives HRDATA no meaning in a write, and the interface says
        nothing more about it (Registers).
-   * - 100
-     - The fabric side never clears ``pending`` (``rtl/mdu_regs_fabric.sv``
-       line 167) and keeps resending the registers.
-     - Resending raises the worst ``CTRL.enable`` to ``desc_ready`` latency
-       in the resets run from 5 to 11 fabric cycles, still inside the 32
-       that the interface allows (Registers).
 
 The earlier reason for mutant 97 spoke of an address phase that changes
 during wait states. The mutant as drawn now is the whole ``next_write``

@@ -5,20 +5,20 @@ mdu,bench_virus_drains_per_cycle,1
 mdu,bench_virus_forwards_per_cycle,1
 mdu,bench_virus_inserts_per_cycle,1
 mdu,bench_virus_lookups_per_cycle,4
-mdu,cell_area_um2,11533.8
+mdu,cell_area_um2,11727.7
 mdu,core_area_um2,21852.5
 mdu,die_area_um2,23304.1
 mdu,die_aspect,1.20248
-mdu,excepted_endpoints,3216
+mdu,excepted_endpoints,3316
 mdu,exceptions,18
-mdu,hold_slack_ns,0.003138
+mdu,hold_slack_ns,-5.4e-05
 mdu,max_delays_ns,1.25
 mdu,period_ns,1.25
-mdu,power_mw,35.2966
-mdu,setup_slack_ns,0.003417
-mdu,synth_cells,65232
-mdu,timed_endpoints,99816
-mdu,wire_length_um,804428
+mdu,power_mw,35.7945
+mdu,setup_slack_ns,0.003302
+mdu,synth_cells,66511
+mdu,timed_endpoints,100103
+mdu,wire_length_um,835383
 mdu_eco,bench_disjoint_load_gbps,102.4
 mdu_eco,bench_fill_toggle_pct,49.99
 mdu_eco,bench_virus_drains_per_cycle,1

@@ -14,201 +14,140 @@ ports, two store streams and a 24-entry disambiguation table.
 
 ![Routed layout: M2 to M7 signal routing, the M8 and M9 power grid, macro outlines](runs/routed.png)
 
-The routed layout of release 1.0 (`make routed-picture`, from the GDS),
-drawn from M2 up, with the eight macros outlined. Its wires are those of the
-ECO's route, which ran the router's own schedule to no marker.
+The routed layout of release 1.2 (`make routed-picture`, from the GDS),
+drawn from M2 up, with the eight macros outlined.
 
 ## Targets and results
 
-Release 1.0 is commit 9000361. Its figures come from the release run
-(`runs/release.rst`, attempt B): `make signoff NUM_THREADS=14
-SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit d5f2391
+Release 1.2 is a new layout of RTL that holds release 1.1's `STATUS` clear
+and a bound that keeps a load stream short of 2^15 sequence numbers past the
+oldest undrained vector of each store stream that may overlap it
+(specification, rule 2). Its figures come from run release_1_2
+(`runs/release_1_2.rst`, attempt B): `make signoff NUM_THREADS=12
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit effd454
 built every stage from an empty build folder to the views. The LEF and
-Liberty abstracts that it wrote were committed as 9000361, and `make
-signoff` at 9000361 in the same clone ran the whole sign-off run, the IR
-maps and our own checks; no flow stage ran again, because no stage's input
-had changed. Commits d5f2391 and 9000361 hold the same RTL, constraints and
-flow. Timing is on parasitics extracted from the routed layout, with setup
-at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a
-10% derate on the macro and 40 ps of setup uncertainty. The verdict is
-SIGNOFF PASS at level `mdu`, with 28 checks passed and `signoff/pending`
-empty; `lock` had nothing to compare in the clone, and `signoff lock` in the
-working copy gives LOCK PASS. The run's main figures are in
-`runs/signoff.csv`.
+Liberty abstracts that it wrote were committed as 1108eb7, and `make
+signoff` at 1108eb7 in the same clone ran the whole sign-off run, the IR
+maps and our own checks without running a flow stage again. Timing is on
+parasitics extracted from the routed layout, with setup at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on the
+macro and 40 ps of setup uncertainty. The verdict was SIGNOFF FAIL at level
+`mdu`, with 27 checks passed and one failed: `slack`, on a hold miss of
+0.054 ps in scan shift mode at FF (scan_en to the SE pin of
+`u_load_agen0.count_q[54]`), which now stands in `signoff/pending`, so the
+same run reads SIGNOFF OPEN. Release 1.2 is therefore not signed off. The
+run's main figures are in `runs/signoff.csv`.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.4 ps at SS in every mode (sign-off `slack`) |
-| Hold | no negative slack at FF | met, +3.1 ps at FF in every mode; +10.0 ps at TT and +14.0 ps at SS (sign-off `slack`) |
+| Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.3 ps at SS in the functional and MBIST modes, +333 ps in shift (sign-off `slack`) |
+| Hold | no negative slack at FF | missed by 0.054 ps at FF in shift mode on one of 40,384 endpoints; +2.9 ps at FF in the functional and MBIST modes, +8.9 ps at TT and +14.6 ps at SS (sign-off `slack`) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 49.99% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 4.0 (1.0 on each port); inserts, drains and forwards 1.0; table full, no park |
-| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 65,232 synthesised (flat, TABLE_DEPTH 24); 79,144 logic cells on the final database |
+| Cells | about 65,000, the estimate corrected after trial synthesis (first planned at 50,000) | 66,511 synthesised (flat, TABLE_DEPTH 24); 80,209 logic cells on the final database |
 | TABLE_DEPTH | 24 to 48 | 24 |
-| Outline | height 1.2 times width (1.19 to 1.21) | die 139.212 x 167.400 um, 1.2025 |
-| Starting utilisation | 54% | 54.0%, 61.3% on the final database |
-| SLVT share | at most 25% of cells | 7.0% (5,540 of 79,144 logic cells) (`make cell-report`) |
+| Outline | height 1.2 times width (1.19 to 1.21), fixed at RTL freeze | die 139.212 x 167.400 um, 1.2025 |
+| Starting utilisation | 54% at RTL freeze | 54.0% at freeze; this netlist starts at 54.8% in the same outline, 62.2% on the final database |
+| SLVT share | at most 25% of cells | 3.9% (3,155 of 80,209 logic cells) (`make cell-report`) |
 | Lookup to forwarded data | at most 7 core cycles | 6 cycles (RTL assertion in `mdu_lookup`) |
 | Store visibility | one cycle | RTL assertion in `mdu_lookup` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches (sign-off `coverage`) |
-| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 17 of 20 (sign-off `mutants`), five survivors (`runs/mutants.rst`) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.47% of branches (sign-off `coverage`) |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 18 of 20 (sign-off `mutants`), four survivors (`runs/mutants.rst`) |
 | Memory BIST | passes on the final netlist | both MBIST runs pass in sign-off's gate simulation of the final netlist (`gatesim`, 24 of 24 runs) |
-| Power on the virus workload | | 35.3 mW at TT, 800 MHz, macros 14.2 mW (sign-off `power`; estimate, on the specification's SRAM power) |
-| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.35%, VSS 1.18% (sign-off `ir`; estimate, on the specification's SRAM power) |
-| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the ECO route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
+| Power on the virus workload | | 35.8 mW at TT, 800 MHz, macros 14.2 mW (sign-off `power`; estimate, on the specification's SRAM power) |
+| Static IR drop | at most 2.4% of 0.7 V at virus power | VDD 1.09%, VSS 1.24% (sign-off `ir`; estimate, on the specification's SRAM power) |
+| Routing | signals on M1 to M7, clean | M2 to M7, no marker after the second route's iteration 7; no short and no open net (sign-off `routing` and `lvs`) |
 | DRC | no class of error beyond a stock block's | passes (sign-off `drc`, on 48 windows of the die) |
 | Slew | at most 320 ps at SS | met (sign-off `electrical`) |
 | Port buffers | every input meets a buffer first | passes (sign-off `electrical`) |
-| Clock-pin slew at typical | at most 60 ps | 49.2 ps (sign-off `clocks`, `make clock-report-final`) |
-| Port registers | within 62.5 ps of the mean clock arrival at every corner | 41.3 ps at SS (`make clock-report-final`) |
-| Clock tree, final, extracted | | mean insertion 420.1 / 299.0 / 230.8 ps and flop skew 161.6 / 107.0 / 75.7 ps at SS / TT / FF (`make clock-report-final`, passes at every corner) |
+| Clock-pin slew at typical | at most 60 ps | 50.7 ps (sign-off `clocks`) |
+| Port registers | within 62.5 ps of the mean clock arrival at every corner | 58.7 ps at SS (sign-off `clocks`) |
+| Clock tree, final, extracted | | mean insertion 421.1 / 301.0 / 233.5 ps and flop skew 193.6 / 136.7 / 103.2 ps at SS / TT / FF, port registers within 58.7 / 41.5 / 31.1 ps of the mean (passes at every corner) (`make clock-report-final`) |
 | Timing abstract | equal to the flat block | 2,546 ports within 1.0 ps at each corner (`make check-abstract`) |
 | I/O budgets | west 440 ps, east 680 ps, fill 625 ps, AHB-Lite 1.1 ns | in the constraints; sign-off `sdc`, `constrained` and `exceptions` pass |
 
 ## Status
 
-Release 1.1 is an ECO on release 1.0: a write of one to `STATUS` bits 2:0
-clears those error bits without a core reset, and `CONFIG` reads version 3
-(interface specification, Registers). Its patches, netlist ECO, route,
-timing and finishing stages are in `eco/` and `eco/eco.mk`, with its own
-sign-off configuration `signoff/mdu_eco.toml`, and `make signoff` runs them
-after release 1.0's sign-off. Release 1.0 is still built and signed off by
-the same `make signoff`, whose release 1.0 stages and scripts the ECO does
-not change.
+Release 1.2 is built and checked by one `make signoff` of one sign-off
+configuration, `signoff/mdu.toml`. Its flow ran from an empty build folder
+to the views in 3 h 1 min on 12 threads, of which the ECO and second route
+took 1 h 53 min. The whole `signoff run` took 22 minutes, and the IR maps
+and our own checks 11 minutes more (stage times in `runs/release_1_2.rst`).
+The first attempt (commit 8d0d538) sized the core from the new netlist at
+54% and grew the die, so the floorplan stage now keeps the core that RTL
+freeze fixed (commit effd454).
 
-The run of both releases (`runs/eco_release_1_1.rst`, run clean_both) was
-`make signoff NUM_THREADS=14 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a
-fresh clone of commit 16606b0 with an empty build folder. Before its ECO
-stages began, the clone was brought to commit 9d430af, which changes only
-the ECO route's thread count, release 1.1's Liberty views and documents.
-It gave SIGNOFF PASS at `mdu` and built the ECO, whose sign-off run then
-failed one check, `rebuilt`: the pin `core_rst_n` has one timing group for
-each clock, and the Liberty writer put them in the other order than in the
-committed views, with the same figures. Commit bfcaa52 holds that build's
-views, and the whole `signoff run signoff/mdu_eco.toml --record` repeated on
-the same build then gave SIGNOFF PASS at `mdu_eco` with 29 checks passed. Release 1.1 is signed off by that run. Our own checks pass on both final
-databases (`make eco-own-checks` for release 1.1): scan shift through all
-sixteen chains, the four-state run on RTL and netlist, cell report, clock
-report at SS, TT and FF, abstract and LEF pin checks and bump currents, with
-the IR maps in `runs/eco_ir_VDD.png` and `runs/eco_ir_VSS.png`. The whole
-make took 4 h 34 min on 15 cores, within the six hours aimed at; its stage times are in the record. The order of those two timing groups is not
-fixed from one build to the next, so a later clean run can fail `rebuilt`
-in the same way; that is open.
-
-| Release 1.1 target | Figure | Run |
-|---|---|---|
-| Cells added, removed, moved | 32, 0, 0 (at most 40, 0, 0) | sign-off `frozen`, run clean_both |
-| Nets routed again | 92 of 93 touched (at most 800) | same |
-| Pins, pin order, outline, placement kept | no change | same |
-| Equivalence with the patched RTL | 13,055 registers proved | sign-off `equiv`, same |
-| Bench, gatesim with both MBIST runs | pass | same |
-| Coverage | 100% lines, 99.46% branches | sign-off `coverage`, same |
-| Mutants | 28 of 30, 18 of 20 in control | sign-off `mutants`, same |
-| Setup at SS, hold at FF, every mode | +3.4 ps, +2.4 ps | sign-off `slack`, same |
-| Virus power, IR drop VDD and VSS | 35.31 mW, 1.35%, 1.18% (estimates) | sign-off `power`, `ir`, same |
-| Routing and DRC | no marker; pass | sign-off `routing`, `drc`, same |
-| Liberty views equal to the build | pass on bfcaa52's views; failed on 9d430af's (order of two timing groups) | sign-off `rebuilt`, same |
-| LEF | same as release 1.0 | `views/release-1.1` |
-
-Release 1.0 is commit 9000361, signed off at level `mdu`: SIGNOFF PASS with
-28 checks passed and none pending, and every one of our own checks passes on
-the same final database and fails on its spoiled input. The release run is
-recorded in `runs/release.rst`. Its flow stages ran from an empty build
-folder at commit d5f2391, whose flow, RTL and constraints 9000361 holds
-unchanged; 9000361 adds the abstracts that this build wrote. A second
-clone of d5f2391 wrote the same databases through global route, byte for
-byte. Run clean_both then rebuilt release 1.0 from an empty build folder at
-commit 16606b0, whose release 1.0 sources differ from 9000361's only in the
-make rules that stamp the route's extraction by content. It gave SIGNOFF
-PASS at `mdu` with 28 checks passed, the same second route markers by
-iteration (31,982 down to 0 in eight iterations) and the same swap stage
-figures, and it wrote `runs/signoff.csv`, the IR maps and the routed
-picture byte for byte as committed.
-
-The first release attempt, at commit 227e53a, stopped at the global route
-stage's gate with -40.9 ps of setup, where run eco_estimate had read
--36.7 ps on the same inputs. The placement had changed: `flow/fill_band.tcl`
-sorted database handles, which sort by memory address, so the fill band's
-order changed from run to run. The fill band, scan stitch and scan reorder
-now order their lists by name (commit d5f2391), and the global route
-stage's setup repair now works on every violating endpoint instead of the
-worst alone, which ended at -2.5 ps instead of -40.9 ps on attempt A's clock
-tree database and at +0.1 ps in the release run.
-
-The flow ran from an empty build folder to the views in 2 h 37 min on 14
-threads, of which the ECO's route took 1 h 32 min; the whole `signoff run`
-took 25 minutes, and the IR maps and our own checks 11 minutes more
-(stage times in `runs/release.rst`).
+Earlier releases are kept as commits. Release 1.0 is commit 9000361, signed
+off at level `mdu` in the release run (`runs/release.rst`). Release 1.1 is
+an ECO on release 1.0's final database, signed off at level `mdu_eco` in
+run clean_both (`runs/eco_release_1_1.rst`). Its patches, netlist ECO and
+route scripts stay in `eco/` with its configuration `eco/mdu_eco.toml`,
+outside the build and CI, and run at commit 2cd5386, where `make signoff`
+builds release 1.0 and then the ECO. Release 1.2 takes release 1.1's RTL,
+reference model and bench into the tree.
 
 Closed:
-- The RTL at TABLE_DEPTH 24 with the hold share (frozen at 447d46d, changed
-  once at f2f15ae), the twelve bench runs written from the interface
+- The RTL at TABLE_DEPTH 24 with the hold share, the `STATUS` clear and the
+  bound of rule 2, the twelve bench runs written from the interface
   specification with coverage and both mutant bars met, and two Murphi
-  models of the ordering rules with the share (`make model`).
+  models of the ordering rules with the share (`make model`). The bound was
+  reviewed like the plan (design review, W1 to W5).
 - The power virus at its rates: 4.0 lookups, 1.0 inserts, drains and
   forwards a cycle against a full table, with no park.
 - The constraints by mode, the flow with its own stage and floorplan checks,
   sixteen scan chains ordered by clock leaf, the clock tree with port
   register latencies, global route with no overflow and setup met on its
   parasitics, fill, GDS and the views.
-- Detailed routing: the ECO's route ends with no marker, and sign-off's
+- Detailed routing: the second route ends with no marker, and sign-off's
   routing, lvs (no short, no open net), drc and parasitics pass.
 - Post-route ECO with buffers (`flow/eco.tcl`) on the first route's
   extraction with a placement estimate under it, read in sign-off's order:
   port buffers, clock leaf nets over the slew bound split or given a
   buffer, slew, setup and hold repair, then the block routed again. The
   swap stage (`flow/eco_swap.tcl`, `flow/vt_fix.tcl`, `flow/eco_apply.tcl`)
-  then repairs what is left by threshold voltage swaps alone. Run
-  eco_estimate traced the last hold miss of run share_first to the ECO's
-  missing parasitic estimate (`runs/eco_estimate.rst`); the trial hold
-  patch stage (`make patch`, `runs/hold_patch.rst`) is not used.
-- Setup and hold in every mode at SS, TT and FF.
+  then repairs what is left by threshold voltage swaps alone; the trial
+  hold patch stage (`make patch`, `runs/hold_patch.rst`) is not used.
+- Setup in every mode at SS, TT and FF, and hold in the functional and
+  MBIST modes.
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
   (`runs/grid_top_layers.rst`), and the current through each bump
-  (`make bump-currents`; table in `doc/integration.rst`, from the release
-  run).
+  (`make bump-currents`; table in `doc/integration.rst`).
 - Hand-off views from `make views`: LEF, Liberty at SS, TT and FF (each in a
   run of its own), netlists, SPEF and the SDC of each mode; the LEF and
   Liberty are committed under `views/` and held to the build by sign-off
-  `rebuilt`. The integration notes give the release run's bump currents,
+  `rebuilt`. The integration notes give this run's bump currents,
   reference register latencies and abstract limits.
-- Our own checks on the final database: scan shift through all sixteen
-  chains, the four-state run on RTL and on the final netlist, the cell
-  report (79,144 logic cells, SLVT 7.0%, utilisation 61.3%), the clock
-  report at SS, TT and FF, the abstract check (2,546 ports within 1.0 ps at each corner), the LEF pin
-  check (2,550 pins, 66 of 66 supply sources) and the bump currents (50.42 mA on each rail against 50.43 mA), each shown failing
-  on a spoiled input. The cell report's densest 10 um bin is 100.0% at
-  (122, 163) um.
-- The flow repeats through global route on this machine (`runs/release.rst`).
-- CI (`.ci/run`) passed on a clean clone of commit 9000361 with an empty
-  HOME in 15 min 33 s on this machine, within the 20 minutes aimed at; its
-  first minutes ran beside the release run's own checks. CI now also runs
-  lock, design and bench of release 1.1 (`make eco-test`); it passed on a
-  clean clone of commit 473d699 in 17 min 17 s. Later commits change the
-  ECO route's scripts and make rule, which CI does not run, the release 1.1
-  views, documents, run records and `signoff/pending`. CI then passed on a clean clone of commit 7f53ca6 with an empty HOME in 17 min 12 s.
+- Our own checks on the final database, each shown failing on a spoiled
+  input: scan shift through all sixteen chains, the four-state run on RTL
+  and on the final netlist, the cell report (80,209 logic cells, SLVT 3.9%,
+  utilisation 62.2%), the clock report at SS, TT and FF, the abstract check
+  (2,546 ports within 1.0 ps at each corner), the LEF pin check (2,550 pins,
+  66 of 66 supply sources) and the bump currents (51.13 mA on each rail
+  against 51.14 mA).
+- CI (`.ci/run`) @@CI
 
 Open:
-- 2,823 hold buffers on input paths at the release run's global route
-  (`make input-hold-report`; 2,795 in run eco_estimate). The registers that
-  capture the data inputs are clocked after the mean arrival from which the
-  zero minimum input delays count (store_data 8.5 to 65.6 ps, fill_in_data
-  9.4 to 52.8 ps, desc_data 14.0 to 18.1 ps at SS). Two trials that moved
-  their clock leaves to earlier tree nets were not adopted
-  (`runs/early_capture.rst`): the first cut these buffers to 1,722 but lost
-  20 ps of setup at global route, and the second saved few. A tree of their
-  own, balanced to an earlier target, was not tried.
+- Hold in scan shift mode at FF misses by 0.054 ps on one endpoint (scan_en
+  to the SE pin of `u_load_agen0.count_q[54]`, `signoff/pending`). The swap
+  stage repairs hold in the functional mode alone, and no stage times the
+  shift mode before sign-off.
+- The pin placer puts the pins of a new layout at new places within their
+  regions: 2,499 of release 1.0's 2,552 pins moved, so the tile must take
+  release 1.2's LEF. Keeping release 1.0's pin places was not tried.
+- The Liberty writer can order the two timing groups of `core_rst_n`
+  differently from build to build (seen in run clean_both), so sign-off
+  `rebuilt` can fail on a clean build although the figures agree. A fixed
+  order in the views stage was not tried.
+- The bench checks a snapshot against a clear only by the 64-cycle rule,
+  not at the pins.
 - Global route skips repair_timing's last-gasp pass, which crashed on this
-  machine.
-- The clock tree stage's database is not the same byte for byte from run to
-  run, and `optimize_mirroring` printed a wire length 0.2 um apart in two
-  runs; global route read both into the same database. Not traced further.
-- Five mutants survive, each with its reason in `runs/mutants.rst`.
-- Release 1.1: the Liberty writer orders the two timing groups of
-  `core_rst_n` differently from build to build, so sign-off `rebuilt` can
-  fail on a clean build although the figures agree. A fixed order in the
-  views stage was not tried. The bench checks a snapshot against a clear
-  only by the 64-cycle rule, not at the pins (`runs/eco_release_1_1.rst`).
+  machine, and the clock tree stage's database is not the same byte for
+  byte from run to run (`runs/release.rst`).
+- Hold buffers on input paths, whose capture registers are clocked after
+  the mean arrival from which the zero minimum input delays count
+  (`runs/early_capture.rst`). A tree of their own was not tried.
+- Four mutants survive, each with its reason in `runs/mutants.rst`.
 
 ## RTL freeze
 
@@ -218,14 +157,18 @@ starting utilisation of 54% then gave a die of 139.212 x 167.400 um (core
 134.892 x 162.000 um), and that outline is held as goals in
 `signoff/mdu.toml`.
 
-The RTL changed once after freeze, at commit f2f15ae, because the power
+The RTL first changed after freeze at commit f2f15ae, because the power
 virus could not reach its lookup goal (2.6 a cycle against 3.8). A load is
 now admitted within its port's hold share (four loads between admission and
 the memory or forward port, parked ones included) and a load window of
 eight, with eight forward credits, so one stream can send a vector a cycle
 on either path. The change was reviewed like the plan (rows 16 to 22 of
-`doc/design_review.rst`) and checked in both Murphi models. Synthesis now
-gives 65,232 cells flat (13,030 flops, 8,971.2 um2), so the outline stands.
+`doc/design_review.rst`) and checked in both Murphi models. Synthesis then
+gave 65,232 cells flat (13,030 flops, 8,971.2 um2), so the outline stood.
+
+Release 1.2's RTL adds the `STATUS` clear and the bound of rule 2, and gives
+66,511 cells flat (13,071 flops, 9,153.3 um2). The floorplan stage keeps the
+core fixed at freeze (134.892 x 162.000 um), so this netlist starts at 54.8%.
 CI runs coverage with the rest of `make test`.
 
 ## Verification plan
@@ -242,7 +185,7 @@ arrives exactly once. Its twelve runs:
 | `+test=forward` | full-cover forwards on every port, partial overlaps through the hold queue, the forward latency bound |
 | `+test=packing` | prefix sum, widening and compacting copies, strides 4 and 36, two stores that pack differently, `store_single` |
 | `+test=random +seed=1`, `+seed=2` | random kernels with back-pressure on every port and late credits |
-| `+test=drain_stall` | `mem_store_ready` held low 5 to 200 cycles under loads of the same line; store kernel then load kernel |
+| `+test=drain_stall` | `mem_store_ready` held low 5 to 200 cycles under loads of the same line; store kernel then load kernel; four load streams 2^15 + 64 vectors past held stores of both store streams, with the drain held and with late beats; a store and a load stream of 98,400 elements across the sequence-number wrap |
 | `+test=desc_errors` | every malformed-descriptor case, cut descriptors and stray beats, then a good kernel |
 | `+test=resets` | registers, each reset alone in mid-traffic, both release orders, an access in the first cycle after each reset |
 | `+test=mbist` | March C- on all eight macros, clean |
