@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, and once more when rule 6
-changed, by reading it against the requirements and working concrete cases through it. Each fault found is kept
-here with its failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Run names are those of the testbench
+The plan was reviewed twice before design work, and again when rule 6
+changed, for release 1.1 and when rule 2 changed, each time by reading it
+against the requirements and working concrete cases through it. Each fault
+found is kept here with its failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of ``signoff run``.
 
 First review
