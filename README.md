@@ -125,7 +125,8 @@ Closed:
   (2,546 ports within 1.0 ps at each corner), the LEF pin check (2,550 pins,
   66 of 66 supply sources) and the bump currents (51.13 mA on each rail
   against 51.14 mA).
-- CI (`.ci/run`) @@CI
+- CI (`.ci/run`) passed on a clean clone of commit add183f with an empty
+  HOME in 12 min 20 s. The commits after it change documents only.
 
 Open:
 - Hold in scan shift mode at FF misses by 0.054 ps on one endpoint (scan_en
