@@ -8,7 +8,7 @@ VIEW_MODES := func shift mbist
 VIEWS := $(BUILD)/views
 MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdu_$(mode).sdc)
 
-.PHONY: scan cts grt route eco swap patch final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
+.PHONY: scan cts grt route eco swap shift patch final views scan-shift scan-shift-broken clock-report clock-report-bad clock-report-final \
         cell-report cell-report-bad four-state-rtl four-state four-state-broken routed-picture ir-maps check-bumps update-bumps \
         signoff signoff-run own-checks update-views \
         check-abstract check-abstract-bad check-lef-pins check-lef-pins-bad bump-currents bump-currents-bad input-hold-report
@@ -19,6 +19,7 @@ grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 swap: $(BUILD)/9_swap.odb
+shift: $(BUILD)/9_shift.odb
 patch: $(BUILD)/9_patch.odb
 final: $(BUILD)/10_final.odb
 views: $(VIEWS)/mdu.lef $(VIEWS)/mdu.v $(VIEWS)/mdu_physical.v $(MODE_SDCS) \
@@ -93,6 +94,31 @@ $(BUILD)/9_swap.odb: $(BUILD)/9_swap.inputs
 	$(OPENROAD) -log $(LOGS)/9_swap.log flow/eco_swap.tcl
 	$(OPENROAD) -log $(LOGS)/9_swap_apply.log flow/eco_apply.tcl
 
+# Scan shift hold by threshold voltage swaps on the swapped database
+# flow/shift_hold.tcl writes the swaps in shift mode at the fast corner,
+# flow/eco_apply.tcl applies them, and flow/shift_check.tcl stops the stage
+# if the flow mode, at the three corners, or the shift mode, at each corner
+# alone, lost slack. The four checks run side by side.
+$(BUILD)/9_shift.inputs: $(BUILD)/9_swap.odb $(BUILD)/9_eco.spef flow/config.tcl flow/shift_hold.tcl flow/vt_fix.tcl \
+    flow/eco_apply.tcl flow/shift_check.tcl $(FLOW_SDC) constraints/mdu_shift.sdc FORCE
+	$(stamp)
+
+$(BUILD)/9_shift.odb: $(BUILD)/9_shift.inputs
+	@mkdir -p $(LOGS)
+	rm -f $(BUILD)/9_shift_swaps.txt
+	$(OPENROAD) -log $(LOGS)/9_shift.log flow/shift_hold.tcl
+	APPLY_STAGE=shift $(OPENROAD) -log $(LOGS)/9_shift_apply.log flow/eco_apply.tcl
+	pids=; \
+	CHECK_MODE=flow $(OPENROAD) -log $(LOGS)/9_shift_check_flow.log flow/shift_check.tcl > /dev/null 2>&1 & pids="$$pids $$!"; \
+	for corner in slow typical fast; do \
+	  CHECK_MODE=shift CHECK_CORNERS=$$corner $(OPENROAD) -log $(LOGS)/9_shift_check_shift_$$corner.log \
+	    flow/shift_check.tcl > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^shift check' $(LOGS)/9_shift_check_*.log; \
+	if [ $$status -ne 0 ]; then grep -h 'shift check:.*lost slack\|ERROR\|Error' $(LOGS)/9_shift_check_*.log; fi; \
+	exit $$status
+
 # Hold buffers on the swapped database, routed again with every other wire kept
 # A trial stage that finishing does not read (runs/hold_patch.rst): the
 # router reworks the whole die and did not converge. A stop on DRT-1231 (a
@@ -117,7 +143,7 @@ $(BUILD)/9_patch.odb: $(BUILD)/9_patch.inputs
 	done; exit 1
 
 # Fill, netlist, DEF, GDS, SDC, SPEF and the abstract
-$(BUILD)/10_final.inputs: $(BUILD)/9_swap.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
+$(BUILD)/10_final.inputs: $(BUILD)/9_shift.odb flow/config.tcl flow/finish.tcl $(FLOW_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.v $(BUILD)/10_final.gds $(BUILD)/10_final.spef $(BUILD)/10_views.sdc &: \

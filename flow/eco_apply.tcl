@@ -1,15 +1,24 @@
-# Threshold voltage swaps of flow/eco_swap.tcl, applied to the rerouted database
+# Threshold voltage swaps applied to a routed database
 # The kit's LVT, RVT and SLVT cells share their footprint and pins, so a swap
 # by odb keeps every wire. The stage stops if any net loses its wires.
+# APPLY_STAGE selects the swaps:
+# - swap (the default): flow/eco_swap.tcl's, from 9_eco.odb to 9_swap.odb;
+# - shift: flow/shift_hold.tcl's, from 9_swap.odb to 9_shift.odb.
 set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
+set stage [expr {[info exists ::env(APPLY_STAGE)] ? $::env(APPLY_STAGE) : "swap"}]
+switch $stage {
+  swap { lassign {9_eco 9_swaps.txt 9_swap} db_in swap_file db_out }
+  shift { lassign {9_swap 9_shift_swaps.txt 9_shift} db_in swap_file db_out }
+  default { error "eco apply: APPLY_STAGE must be swap or shift, not $stage" }
+}
 
 read_lef $::tech_lef
 foreach lef $::cell_lefs {
   read_lef $lef
 }
 read_lef $::macro_lef
-read_db $::build_dir/9_eco.odb
+read_db $::build_dir/$db_in.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -25,7 +34,7 @@ proc wired_nets {block} {
 set wired_before [wired_nets $block]
 
 set swapped 0
-set swaps [open $::build_dir/9_swaps.txt]
+set swaps [open $::build_dir/$swap_file]
 while {[gets $swaps line] >= 0} {
   lassign $line name master_name
   set inst [$block findInst $name]
@@ -48,5 +57,5 @@ set wired_after [wired_nets $block]
 if {$wired_after ne $wired_before} {
   error "eco apply: [expr {[llength $wired_before] - [llength $wired_after]}] nets lost their wires"
 }
-puts "eco apply: $swapped cells swapped, [llength $wired_after] routed nets kept their wires"
-write_db $::build_dir/9_swap.odb
+puts "eco apply: $swap_file, $swapped cells swapped, [llength $wired_after] routed nets kept their wires"
+write_db $::build_dir/$db_out.odb

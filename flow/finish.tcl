@@ -9,7 +9,7 @@ read_lef $::macro_lef
 foreach lib $::lib_files(slow) {
   read_liberty $lib
 }
-read_db $::build_dir/9_swap.odb
+read_db $::build_dir/9_shift.odb
 file mkdir $::report_dir
 set final $::build_dir/10_final
 

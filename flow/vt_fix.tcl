@@ -14,6 +14,8 @@ namespace eval vt_fix {
   variable setup_floor 1.0
   variable slew_target 300.0
   variable scenes {slow typical fast}
+  # The scene whose setup and slew the swaps keep
+  variable setup_scene slow
   variable log {}
 }
 
@@ -66,13 +68,15 @@ proc vt_fix::measure {} {
 }
 
 proc vt_fix::setup_worst {} {
-  return [sta::worst_slack -max -scene slow]
+  variable setup_scene
+  return [sta::worst_slack -max -scene $setup_scene]
 }
 
 proc vt_fix::slew_report {violators} {
+  variable setup_scene
   set flags [expr {$violators ? "-violators" : ""}]
   sta::redirect_string_begin
-  report_check_types -max_slew {*}$flags -scene slow -digits 2
+  report_check_types -max_slew {*}$flags -scene $setup_scene -digits 2
   return [sta::redirect_string_end]
 }
 
