@@ -132,8 +132,8 @@ clock latency left out, and have no hold requirement. In scan shift every
 port gets half of the 10 ns period.
 
 Inside the block, the worst hold slack at FF is +2.9 ps in the functional
-and MBIST modes and -0.054 ps in scan shift, and the worst setup slack at SS
-+3.3 ps (sign-off, run release_1_2). A tile that times the
+and MBIST modes and +2.8 ps in scan shift, and the worst setup slack at SS
++3.3 ps (sign-off, run release_1_2 after its shift stage). A tile that times the
 block flat, with both netlists and their parasitics in one session, can read
 hold inside the block a few picoseconds worse than the block read alone, so
 such a top should check the block's internal hold paths rather than assume

@@ -175,11 +175,11 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.35% and 1.18%
      - 13,526 um2 with macros at finish
-   * - `release_1_2 <release_1_2.rst>`_ (attempt B), make signoff in a clean clone of effd454 from an empty build folder, sign-off at 1108eb7 (SIGNOFF FAIL on slack alone, hold -0.054 ps in shift at FF, pending)
+   * - `release_1_2 <release_1_2.rst>`_ (attempt B), make signoff in a clean clone of effd454 from an empty build folder, sign-off at 1108eb7 (SIGNOFF FAIL on slack alone, hold -0.054 ps in shift at FF); then the shift stage and make signoff in the same clone at 01fe65f (SIGNOFF PASS)
      - 10_final, GDS and views
      - +3.3 (sign-off, SS)
      - 0 (sign-off, SS)
-     - -0.054 (sign-off, FF, shift); +2.9 in the functional mode
+     - +2.8 (sign-off, FF, shift) after the shift stage, -0.054 before it; +2.9 in the functional mode
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.09% and 1.24%
      - 11,728 um2 of cells and 1,873 um2 of macros at finish (sign-off)

@@ -7,6 +7,10 @@ past an undrained store (specification, rule 2). Release 1.1 was an ECO on
 release 1.0's database and is not rebuilt here. Its patches and scripts stay
 in ``eco/`` and run at commit 2cd5386.
 
+Attempt B's layout failed sign-off on one scan shift hold path. A new flow
+stage repaired it on the same build (commit 01fe65f), and sign-off then
+gave SIGNOFF PASS at level ``mdu``.
+
 The fault
 ---------
 
@@ -234,12 +238,72 @@ the clock report at SS, TT and FF, the abstract check (2,546 ports within
 1 ps at each corner), the LEF pin check (2,550 pins, 66 of 66 supply
 sources) and the bump currents (51.13 mA against 51.14 mA on each rail).
 
+Shift hold stage, commit 01fe65f
+--------------------------------
+
+No flow stage timed scan shift: every stage before sign-off reads
+``constraints/mdu_flow.sdc``, which holds ``scan_en`` low. The new stage
+``make shift`` (``flow/shift_hold.tcl``) reads the swapped database with
+``constraints/mdu_shift.sdc`` and repairs hold there to 2 ps by the swaps of
+``flow/vt_fix.tcl``, which keep every wire; ``flow/eco_apply.tcl`` applies
+them, and finishing reads the result. It loads the fast corner alone, as
+sign-off does: the SDC counts the port budgets from the register nearest
+the mean clock arrival, and with the three corners loaded a first trial on
+this build took another register and read the same path at +1.56 ps,
+against sign-off's -0.054 ps. ``flow/shift_check.tcl`` then times the new
+database four times side by side, the flow mode at the three corners and
+the shift mode at each corner alone, and stops the stage if setup at SS or
+hold in any corner of the flow mode fell below the swap stage's own figures
+(or below 3 ps and 2 ps, where those were higher), or if shift hold is not
+positive.
+
+``make views NUM_THREADS=12`` in the same clone at 01fe65f ran the swap
+stage again, since its scripts changed (the figures file, the scene
+variable and the stage switch of the apply), and it made the same 40 swaps
+with the same figures. The shift stage ran in ``make final`` and again in
+``make views``, after a change to the names of the check's reports, with
+the same swap and a byte-identical database; the second time it took
+2 min 22 s with its checks::
+
+    shift hold: before, fast setup 721.50 ps, hold -0.05 ps
+    vt_fix: clkbuf_3_0_0_u_load_agen0.g_outer[2].outer_gclk BUFx12_ASAP7_75t_R -> BUFx12_ASAP7_75t_L (hold at u_load_agen0.count_q[54]$_DFF_P_/SE, fast): hold shortfall -2.33 -> 0.00 ps, setup 721.50 ps, slew misses 0
+    shift hold: after, fast setup 721.50 ps, hold 2.82 ps
+    shift check, flow mode: slow setup 3.30 ps, hold 17.25 ps: ok
+    shift check, flow mode: typical setup 168.21 ps, hold 11.01 ps: ok
+    shift check, flow mode: fast setup 239.92 ps, hold 2.93 ps: ok
+    shift check, shift mode: slow setup 333.21 ps, hold 14.62 ps: ok
+    shift check, shift mode: typical setup 578.10 ps, hold 11.01 ps: ok
+    shift check, shift mode: fast setup 721.50 ps, hold 2.81 ps: ok
+
+The one swap is the last clock buffer of ``u_load_agen0.g_outer[2]``'s gated
+branch, which clocks 14 registers, from RVT to LVT. It moves their clock
+earlier, and the flow mode's worst figures do not change. The LEF and the
+three Liberty views came out byte for byte as committed at 1108eb7.
+
+The guard was run once on two databases that must fail it, and failed both::
+
+    shift check, shift mode: fast setup 721.50 ps, hold -0.05 ps: hold not positive
+    Error: shift_check.tcl, 102 shift check: shift mode at fast lost slack on 9_swap.odb (...)
+    shift check, flow mode: slow setup -25.42 ps, hold 17.25 ps: setup below 3.00 ps
+    Error: shift_check.tcl, 102 shift check: flow mode at slow typical fast lost slack on 9_eco.odb (...)
+
+``make signoff NUM_THREADS=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in
+the clone at 01fe65f then ran no flow stage again. The ``signoff run`` took
+23 min 52 s, the whole make 34 min 23 s::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Hold in shift mode at FF is now +2.81 ps (``scan_en`` to the SE pin of
+``u_load_agen0.count_q[80]``). Every other figure of the table above is
+unchanged: setup +3.3 ps at SS, hold +2.9 ps at FF in the functional and
+MBIST modes, power 35.8 mW, IR drop 1.09% and 1.24%, clock pin slew
+50.7 ps, port registers 58.7 ps from the mean at SS, coverage and mutants
+as before. Only the VSS IR map's picture changed. Our own checks pass
+again, and each fails on its spoiled input, with the same figures.
+
 What is open
 ------------
 
-* Hold in shift mode at FF, 0.054 ps short on one endpoint. A hold pass in
-  the shift SDC, in the swap stage or as an ECO stage after it, is the next
-  thing to try.
 * The pins moved within their regions, so the tile must take the new LEF.
 * The order of ``core_rst_n``'s two Liberty timing groups can differ from
   build to build, which ``rebuilt`` would read as a difference.

@@ -11,7 +11,7 @@ mdu,die_area_um2,23304.1
 mdu,die_aspect,1.20248
 mdu,excepted_endpoints,3316
 mdu,exceptions,18
-mdu,hold_slack_ns,-5.4e-05
+mdu,hold_slack_ns,0.002812
 mdu,max_delays_ns,1.25
 mdu,period_ns,1.25
 mdu,power_mw,35.7945

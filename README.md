@@ -23,25 +23,23 @@ Release 1.2 is a new layout of RTL that holds release 1.1's `STATUS` clear
 and a bound that keeps a load stream short of 2^15 sequence numbers past the
 oldest undrained vector of each store stream that may overlap it
 (specification, rule 2). Its figures come from run release_1_2
-(`runs/release_1_2.rst`, attempt B): `make signoff NUM_THREADS=12
-SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit effd454
-built every stage from an empty build folder to the views. The LEF and
-Liberty abstracts that it wrote were committed as 1108eb7, and `make
-signoff` at 1108eb7 in the same clone ran the whole sign-off run, the IR
-maps and our own checks without running a flow stage again. Timing is on
-parasitics extracted from the routed layout, with setup at the slow corner
-(SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10% derate on the
-macro and 40 ps of setup uncertainty. The verdict was SIGNOFF FAIL at level
-`mdu`, with 27 checks passed and one failed: `slack`, on a hold miss of
-0.054 ps in scan shift mode at FF (scan_en to the SE pin of
-`u_load_agen0.count_q[54]`), which now stands in `signoff/pending`, so the
-same run reads SIGNOFF OPEN. Release 1.2 is therefore not signed off. The
+(`runs/release_1_2.rst`): `make signoff NUM_THREADS=12 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` in a fresh clone of commit effd454 built every stage
+from an empty build folder to the views (attempt B), and its sign-off
+failed one scan shift hold path by 0.054 ps. In the same clone, brought to
+commit 01fe65f, the new shift stage repaired that path by one threshold
+voltage swap, the swap stage ran again with the same result, the views came
+out byte for byte as committed, and `make signoff` gave SIGNOFF PASS at
+level `mdu` with 28 checks passed, then the IR maps and our own checks.
+Timing is on parasitics extracted from the routed layout, with setup at the
+slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10%
+derate on the macro and 40 ps of setup uncertainty. The
 run's main figures are in `runs/signoff.csv`.
 
 | Target | Specification | Result |
 |---|---|---|
 | Core clock, setup | 1.25 ns at SS with OCV, every mode | met, +3.3 ps at SS in the functional and MBIST modes, +333 ps in shift (sign-off `slack`) |
-| Hold | no negative slack at FF | missed by 0.054 ps at FF in shift mode on one of 40,384 endpoints; +2.9 ps at FF in the functional and MBIST modes, +8.9 ps at TT and +14.6 ps at SS (sign-off `slack`) |
+| Hold | no negative slack at FF | met, +2.9 ps at FF in the functional and MBIST modes and +2.8 ps in shift, +11.0 ps at TT and +14.6 ps at SS (sign-off `slack`) |
 | Disjoint load bandwidth | at least 102.0 GB/s | 102.4 GB/s (`+test=disjoint`) |
 | Fill bus toggle in the power virus | 48 to 52% | 49.99% (`+test=power_virus`) |
 | Power virus rates | lookups at least 3.8 a cycle; inserts, drains, forwards at least 0.95 | lookups 4.0 (1.0 on each port); inserts, drains and forwards 1.0; table full, no park |
@@ -69,14 +67,15 @@ run's main figures are in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.2 is built and checked by one `make signoff` of one sign-off
+Release 1.2 is built and checked by `make signoff` with one sign-off
 configuration, `signoff/mdu.toml`. Its flow ran from an empty build folder
 to the views in 3 h 1 min on 12 threads, of which the ECO and second route
 took 1 h 53 min. The whole `signoff run` took 22 minutes, and the IR maps
 and our own checks 11 minutes more (stage times in `runs/release_1_2.rst`).
 The first attempt (commit 8d0d538) sized the core from the new netlist at
 54% and grew the die, so the floorplan stage now keeps the core that RTL
-freeze fixed (commit effd454).
+freeze fixed (commit effd454). The shift stage (commit 01fe65f) took 2 min
+22 s with its checks, and the second `signoff run` 24 minutes.
 
 Earlier releases are kept as commits. Release 1.0 is commit 9000361, signed
 off at level `mdu` in the release run (`runs/release.rst`). Release 1.1 is
@@ -108,8 +107,12 @@ Closed:
   swap stage (`flow/eco_swap.tcl`, `flow/vt_fix.tcl`, `flow/eco_apply.tcl`)
   then repairs what is left by threshold voltage swaps alone; the trial
   hold patch stage (`make patch`, `runs/hold_patch.rst`) is not used.
-- Setup in every mode at SS, TT and FF, and hold in the functional and
-  MBIST modes.
+- Hold in scan shift: the shift stage (`flow/shift_hold.tcl`) times the
+  swapped database in shift mode at the fast corner alone, as sign-off
+  does, and repairs hold by the same swaps; `flow/shift_check.tcl` stops
+  the stage if either mode lost slack, and was shown failing on a database
+  of each kind.
+- Setup and hold in every mode at SS, TT and FF.
 - Static IR drop, on a top-layer grid of 2 um straps every 3.125 um
   (`runs/grid_top_layers.rst`), and the current through each bump
   (`make bump-currents`; table in `doc/integration.rst`).
@@ -129,10 +132,6 @@ Closed:
   HOME in 12 min 20 s. The commits after it change documents only.
 
 Open:
-- Hold in scan shift mode at FF misses by 0.054 ps on one endpoint (scan_en
-  to the SE pin of `u_load_agen0.count_q[54]`, `signoff/pending`). The swap
-  stage repairs hold in the functional mode alone, and no stage times the
-  shift mode before sign-off.
 - The pin placer puts the pins of a new layout at new places within their
   regions: 2,499 of release 1.0's 2,552 pins moved, so the tile must take
   release 1.2's LEF. Keeping release 1.0's pin places was not tried.
@@ -208,7 +207,7 @@ models need Debian's `rumur` package.
 | `make place` | floorplan, scan flop swap, taps, power grid and placement |
 | `make ci-flow` | the flow through placement, its own checks and `signoff run --early` |
 | `make route` | scan, clock tree, global route with repair and the first detailed route (iteration 0 only, for the ECO's extraction) |
-| `make eco`, `make swap`, `make patch`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, hold buffers on the swapped database with the router run again on it, then fill, GDS and the final netlist |
+| `make eco`, `make swap`, `make shift`, `make patch`, `make final` | the buffered ECO on the first route's extraction and the second route, the threshold voltage swaps for setup, slew and hold on its own extraction, the swaps for hold in scan shift, hold buffers on the swapped database with the router run again on it (a trial that finishing does not read), then fill, GDS and the final netlist |
 | `make views` | from the final database: `mdu.lef`, `mdu_{slow,typical,fast}.lib` (one run a corner), `mdu.v`, `mdu_physical.v`, SPEF at each corner and `mdu_{func,shift,mbist}.sdc` in `build/flow/views` (release run) |
 | `make update-views` | copies the LEF and Liberty abstracts into `views/` (generated files) |
 | `make check-abstract`, `make check-lef-pins` | the Liberty abstract against flat timing at each corner, the LEF pins against the floorplan |
