@@ -128,8 +128,9 @@ Closed:
   (2,546 ports within 1.0 ps at each corner), the LEF pin check (2,550 pins,
   66 of 66 supply sources) and the bump currents (51.13 mA on each rail
   against 51.14 mA).
-- CI (`.ci/run`) passed on a clean clone of commit add183f with an empty
-  HOME in 12 min 20 s. The commits after it change documents only.
+- CI (`.ci/run`) passed on a clean clone of commit 70380aa with an empty
+  HOME in 13 min 27 s, beside a flow run. The commits after it change
+  documents only.
 
 Open:
 - The pin placer puts the pins of a new layout at new places within their
@@ -148,6 +149,9 @@ Open:
   the mean arrival from which the zero minimum input delays count
   (`runs/early_capture.rst`). A tree of their own was not tried.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
+- Release 1.2 with its shift stage has not yet been built from an empty
+  build folder: the shift stage and the passing sign-off ran on attempt B's
+  build.
 
 ## RTL freeze
 
