@@ -9,7 +9,9 @@ in ``eco/`` and run at commit 2cd5386.
 
 Attempt B's layout failed sign-off on one scan shift hold path. A new flow
 stage repaired it on the same build (commit 01fe65f), and sign-off then
-gave SIGNOFF PASS at level ``mdu``.
+gave SIGNOFF PASS at level ``mdu``. A repeat of the whole flow and sign-off
+from an empty build folder at 01fe65f gave the same databases and SIGNOFF
+PASS.
 
 The fault
 ---------
@@ -301,11 +303,61 @@ MBIST modes, power 35.8 mW, IR drop 1.09% and 1.24%, clock pin slew
 as before. Only the VSS IR map's picture changed. Our own checks pass
 again, and each fails on its spoiled input, with the same figures.
 
+Repeat from an empty build folder, commit 01fe65f
+-------------------------------------------------
+
+``make signoff NUM_THREADS=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in a
+fresh clone of 01fe65f with an empty build folder, started 17:07:58, ran
+every stage, sign-off, the IR maps and our own checks in 3 h 1 min 53 s.
+The IR maps and own checks of attempt B's clone ran beside its first 7
+minutes, and CI beside its global route and first route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis, floorplan, power grid
+     - 2 min 34 s, 10 s, 41 s
+   * - placement
+     - 7 min 22 s
+   * - scan, clock tree
+     - 30 s, 4 min 25 s
+   * - global route
+     - 6 min 42 s
+   * - first route, extraction
+     - 21 min 28 s, 47 s
+   * - ECO and second route, extraction
+     - 1 h 34 min 58 s, 43 s
+   * - swap, shift (with its checks), finish
+     - 2 min 48 s, 2 min 20 s, 2 min 30 s
+   * - views
+     - 4 min 28 s
+   * - ``signoff run``
+     - 20 min 17 s
+   * - IR maps and our own checks
+     - 9 min 1 s
+
+The second route's markers went 32,576, 5,466, 4,434, 234, 17, 5, 5 and 0,
+as in attempt B, with the router at 35.4 GB at its peak. The shift stage made
+the same swap with the same figures. The clock tree stage's database differs
+from attempt B's, as in earlier runs, but every later database is the same
+byte for byte: the global route, the first route, the ECO and second route,
+the swap, the shift stage and the final database, with its netlist, the LEF
+and the three Liberty views. The GDS differs only in its bytes, as a GDS
+carries the time of its writing; its picture is the same. Sign-off::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``rebuilt`` passed, so ``core_rst_n``'s two Liberty timing groups came out in
+the committed order this time. ``runs/signoff.csv``, both IR maps and the
+routed picture came out byte for byte as committed at 70380aa, from the run
+in attempt B's clone. Our own checks pass, and each fails on its spoiled
+input, with the same figures.
+
 What is open
 ------------
 
 * The pins moved within their regions, so the tile must take the new LEF.
 * The order of ``core_rst_n``'s two Liberty timing groups can differ from
   build to build, which ``rebuilt`` would read as a difference.
-* No second clean run of release 1.2 was made, so this run's repeatability
-  rests on earlier runs of the same flow.

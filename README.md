@@ -23,14 +23,17 @@ Release 1.2 is a new layout of RTL that holds release 1.1's `STATUS` clear
 and a bound that keeps a load stream short of 2^15 sequence numbers past the
 oldest undrained vector of each store stream that may overlap it
 (specification, rule 2). Its figures come from run release_1_2
-(`runs/release_1_2.rst`): `make signoff NUM_THREADS=12 SIGNOFF_CORES=12
+(`runs/release_1_2.rst`). `make signoff NUM_THREADS=12 SIGNOFF_CORES=12
 SIGNOFF_FLAGS=--record` in a fresh clone of commit effd454 built every stage
 from an empty build folder to the views (attempt B), and its sign-off
 failed one scan shift hold path by 0.054 ps. In the same clone, brought to
 commit 01fe65f, the new shift stage repaired that path by one threshold
-voltage swap, the swap stage ran again with the same result, the views came
-out byte for byte as committed, and `make signoff` gave SIGNOFF PASS at
-level `mdu` with 28 checks passed, then the IR maps and our own checks.
+voltage swap, and `make signoff` gave SIGNOFF PASS at level `mdu` with 28
+checks passed, then the IR maps and our own checks. The same command in a
+fresh clone of 01fe65f with an empty build folder then built the same
+databases byte for byte from the global route on, the same views, IR maps,
+picture and `runs/signoff.csv`, and again gave SIGNOFF PASS at level `mdu`
+with 28 checks passed.
 Timing is on parasitics extracted from the routed layout, with setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10%
 derate on the macro and 40 ps of setup uncertainty. The
@@ -68,14 +71,13 @@ run's main figures are in `runs/signoff.csv`.
 ## Status
 
 Release 1.2 is built and checked by `make signoff` with one sign-off
-configuration, `signoff/mdu.toml`. Its flow ran from an empty build folder
-to the views in 3 h 1 min on 12 threads, of which the ECO and second route
-took 1 h 53 min. The whole `signoff run` took 22 minutes, and the IR maps
-and our own checks 11 minutes more (stage times in `runs/release_1_2.rst`).
-The first attempt (commit 8d0d538) sized the core from the new netlist at
-54% and grew the die, so the floorplan stage now keeps the core that RTL
-freeze fixed (commit effd454). The shift stage (commit 01fe65f) took 2 min
-22 s with its checks, and the second `signoff run` 24 minutes.
+configuration, `signoff/mdu.toml`. From an empty build folder at commit
+01fe65f it ran in 3 h 2 min on 12 threads: the flow to the views in 2 h
+33 min, of which the ECO and second route took 1 h 35 min, the whole
+`signoff run` in 20 minutes, and the IR maps and our own checks in 9 minutes
+(stage times in `runs/release_1_2.rst`). The first attempt (commit 8d0d538)
+sized the core from the new netlist at 54% and grew the die, so the
+floorplan stage now keeps the core that RTL freeze fixed (commit effd454).
 
 Earlier releases are kept as commits. Release 1.0 is commit 9000361, signed
 off at level `mdu` in the release run (`runs/release.rst`). Release 1.1 is
@@ -149,9 +151,6 @@ Open:
   the mean arrival from which the zero minimum input delays count
   (`runs/early_capture.rst`). A tree of their own was not tried.
 - Four mutants survive, each with its reason in `runs/mutants.rst`.
-- Release 1.2 with its shift stage has not yet been built from an empty
-  build folder: the shift stage and the passing sign-off ran on attempt B's
-  build.
 
 ## RTL freeze
 
