@@ -1671,6 +1671,96 @@ module mdu_tb;
 
   // Kernels
 
+  // Load streams whose byte extents end right below a store stream's first byte or begin right
+  // above its last byte. They share no byte with the store, so they must bypass and keep the
+  // store packed, and the range check must not take the byte after an extent as part of it.
+  // Store 0 packs natively and is met by two loads that do not agree with it. Store 1 runs
+  // backwards, so its own first element holds its highest byte.
+  task automatic extent_neighbours();
+    localparam logic [31:0] BASE = 32'h00C0_0000;
+    localparam int ELEMENTS = 40;
+    localparam int LOAD_ELEMENTS = 20;
+    kernel_ref kernel;
+    kernel_run run;
+    stream_ref store;
+    logic [31:0] base;
+    logic [31:0] first;
+    logic [31:0] after;
+    int width;
+    int other;
+
+    set_environment(90, 90, 5, 5, 2);
+    for (int r = 0; r < 4; r++) begin
+      base = BASE + 32'(r) * 32'h1000;
+
+      // store 0 forwards, one or two dimensions
+      width = r;
+      first = base + 32'h200;
+      kernel = new_kernel();
+      if (r % 2 == 0) begin
+        store = stream_1d(1, 0, width, first, ELEMENTS, 32'(1 << width));
+        after = first + 32'(ELEMENTS << width);
+      end else begin
+        store = stream_2d(1, 0, width, first, 8, 1 << width, 5, 32'h40);
+        after = first + 32'h100 + 32'(8 << width);
+      end
+      kernel.add(store);
+      other = (r + 1) % 4;
+      kernel.add(stream_1d(0, 0, other, after, LOAD_ELEMENTS, 32'(2 << other)));
+      other = (r + 2) % 4;
+      kernel.add(stream_1d(0, 1, other, first - 32'((3 * (LOAD_ELEMENTS - 1) + 1) << other), LOAD_ELEMENTS,
+                           32'(3 << other)));
+      other = (r + 3) % 4;
+      kernel.add(stream_1d(0, 2, other, after, LOAD_ELEMENTS, 32'(1 << other)));
+      kernel.add(stream_1d(0, 3, width, first - 32'(LOAD_ELEMENTS << width), LOAD_ELEMENTS, 32'(1 << width)));
+      run = issue(kernel);
+      wait_quiet();
+      check_neighbours(run, "store 0");
+      if (run.kernel.element_mode || run.kernel.single[0])
+        fail($sformatf("extent neighbours, width %0d: store 0 runs one element a beat in the model", width));
+      check_counters($sformatf("extent neighbours, width %0d, store 0", width));
+
+      // store 1 backwards, loads no wider than it, two of them backwards too
+      width = 3 - r;
+      first = base + 32'hA00;
+      after = first + 32'(1 << width);
+      kernel = new_kernel();
+      store = stream_1d(1, 1, width, first, ELEMENTS, -32'(1 << width));
+      kernel.add(store);
+      kernel.add(stream_1d(0, 0, width, after, LOAD_ELEMENTS, 32'(1 << width)));
+      other = width > 0 ? width - 1 : 0;
+      kernel.add(stream_1d(0, 1, other, after + 32'((LOAD_ELEMENTS - 1) << other), LOAD_ELEMENTS,
+                           -32'(1 << other)));
+      kernel.add(stream_1d(0, 2, width, first - 32'((ELEMENTS - 1) << width) - 32'((2 * LOAD_ELEMENTS - 1) << width),
+                           LOAD_ELEMENTS, 32'(2 << width)));
+      kernel.add(stream_1d(0, 3, 0, first - 32'((ELEMENTS - 1) << width) - 32'd1, LOAD_ELEMENTS, -32'd1));
+      run = issue(kernel);
+      wait_quiet();
+      check_neighbours(run, "store 1");
+      check_counters($sformatf("extent neighbours, width %0d, store 1", width));
+    end
+  endtask
+
+  // every load stream must meet the kernel's one store stream at a byte boundary
+  function automatic void check_neighbours(kernel_run run, string phase);
+    stream_ref store;
+    stream_ref load;
+    store = null;
+    for (int s = 0; s < STORE_PORTS; s++)
+      if (run.kernel.has(STORE_BASE + s))
+        store = run.kernel.streams[STORE_BASE + s];
+    if (store == null || store.covers_all)
+      $fatal(1, "extent neighbours, %s: no bounded store stream", phase);
+    for (int k = 0; k < LOAD_PORTS; k++) begin
+      load = run.kernel.streams[k];
+      if (load.covers_all || (load.lowest != store.highest + 1 && load.highest + 1 != store.lowest))
+        $fatal(1, "extent neighbours, %s: load %0d spans %h to %h, store %h to %h", phase, k, load.lowest,
+               load.highest, store.lowest, store.highest);
+      if (!run.kernel.bypass[k])
+        fail($sformatf("extent neighbours, %s: load %0d does not bypass in the model", phase, k));
+    end
+  endfunction
+
   // four bypassing load streams of full lines, and a store stream elsewhere
   task automatic test_disjoint();
     kernel_ref kernel;
@@ -1720,6 +1810,8 @@ module mdu_tb;
     run_kernel(kernel);
     set_ctrl(1, 1, 1, 1);
     check_counters("disjoint through the table");
+
+    extent_neighbours();
   endtask
 
   // Power virus. One store stream inserts a full line a cycle. Load 0 reads the line that the
