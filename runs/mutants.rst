@@ -76,6 +76,49 @@ the mutant in columns 0, 2 and 3 and in all four at once, and each failed
 with a wrong forwarded byte (``load 0 vector 72 byte 16 on fwd: got f9,
 expected 7e`` in column 2).
 
+Last byte of an extent
+----------------------
+
+A fault outside the draw raised the range check's last byte of every
+extent by one, in ``rtl/mdu_range.sv`` line 231::
+
+   assign element_last = (EXTENT_BITS'(1) << width) - EXTENT_BITS'(0);
+
+Every stream's highest byte is then one byte too high. Two streams whose
+extents only touch, one ending at byte a - 1 and the other starting at a,
+are then taken as streams that may overlap. The load of such a pair loses
+its bypass, and if it does not agree with the store the kernel runs in
+element mode. No run had a load stream right next to a store stream, so
+every run still passed.
+
+The disjoint run now ends with eight kernels of neighbouring streams, one
+for each element width and store stream. Store 0 packs natively, in one
+dimension or two, and two loads that do not agree with it start right above
+its last byte while two more end right below its first. Store 1 runs
+backwards, so its first element holds its highest byte, and it has loads on
+both sides, two of them backwards as well. The bench asserts that each load
+meets the store exactly at a byte boundary in the reference model, and then
+checks ``store_single``, the load vectors at ``mem_loadk`` and the event
+counters at the pins (Vectors and sequence numbers).
+
+The test was run on scratch copies of the RTL with the fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Result of ``+test=disjoint``
+   * - all eight kernels
+     - ``BENCH FAIL store_single[0] is 1, expected 0 (core cycle 1644,
+       disjoint)``
+   * - store 1 kernels only
+     - ``BENCH FAIL mem_load load 0 vector 0 mask 0000ff00, expected
+       ffffff00 (core cycle 1645, disjoint)``
+
+On the RTL as it stands, ``make test`` at commit 5f8737f passed lock,
+design, bench, coverage (100% of lines, 99.47% of branches) and mutants (28
+of 30 and 18 of 20, survivors 8, 29, 97 and 110).
+
 Survivors
 ---------
 

@@ -94,6 +94,10 @@ Closed:
   specification with coverage and both mutant bars met, and two Murphi
   models of the ordering rules with the share (`make model`). The bound was
   reviewed like the plan (design review, W1 to W5).
+- The disjoint run also checks load streams that end right below or start
+  right above a store stream's extent. It fails on a copy of the RTL whose
+  extents reach one byte too high (`runs/mutants.rst`, Last byte of an
+  extent).
 - The power virus at its rates: 4.0 lookups, 1.0 inserts, drains and
   forwards a cycle against a full table, with no park.
 - The constraints by mode, the flow with its own stage and floorplan checks,
@@ -183,7 +187,7 @@ arrives exactly once. Its twelve runs:
 
 | Run | What it covers |
 |---|---|
-| `+test=disjoint` | four disjoint load streams at full rate, `FIGURE disjoint_load_gbps`; bypass off and on |
+| `+test=disjoint` | four disjoint load streams at full rate, `FIGURE disjoint_load_gbps`; bypass off and on; load streams that end right below or start right above a store stream's extent, which must bypass |
 | `+test=power_virus` | four lookups a cycle against a full table, one insert, drain and forward a cycle, fill bus at 50%; the power workload |
 | `+test=forward` | full-cover forwards on every port, partial overlaps through the hold queue, the forward latency bound |
 | `+test=packing` | prefix sum, widening and compacting copies, strides 4 and 36, two stores that pack differently, `store_single` |
