@@ -191,6 +191,14 @@ described in `place_pipelined <place_pipelined.rst>`_.
      - 0
      - 0 router markers on the second route; sign-off drc passes; IR 1.09% and 1.24%
      - 11,728 um2 of cells and 1,873 um2 of macros at finish (sign-off)
+   * - `release_1_2 <release_1_2.rst>`_ (repeat at 5f8737f), make signoff in a clean clone of 5f8737f, with the neighbouring-extent kernels in the bench, from an empty build folder (SIGNOFF PASS; views, signoff.csv, IR maps and picture as committed)
+     - 10_final, GDS and views
+     - +3.3 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +2.8 (sign-off, FF, shift); +2.9 in the functional mode
+     - 0
+     - 0 router markers on the second route; sign-off drc passes; IR 1.09% and 1.24%
+     - 11,728 um2 of cells and 1,873 um2 of macros at finish (sign-off)
    * - `release_1_2 attempt A <release_1_2.rst>`_, make signoff in a clean clone of 8d0d538, stopped in the first route (die 140.292 x 168.480 um, grown with the netlist)
      - 9_route (stopped)
      - -3.25 at placement

@@ -355,6 +355,59 @@ routed picture came out byte for byte as committed at 70380aa, from the run
 in attempt B's clone. Our own checks pass, and each fails on its spoiled
 input, with the same figures.
 
+Repeat with the neighbouring-extent kernels, commit 5f8737f
+-----------------------------------------------------------
+
+Commit 5f8737f adds kernels of neighbouring streams to the disjoint run
+(``runs/mutants.rst``, Last byte of an extent) and changes no flow input.
+``make signoff NUM_THREADS=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in a
+fresh clone of 5f8737f with an empty build folder, started 17:11:56, ran
+every stage, sign-off, the IR maps and our own checks in 4 h 16 min 48 s.
+CI ran beside its first 17 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis, floorplan, power grid
+     - 3 min 39 s, 12 s, 58 s
+   * - placement
+     - 9 min 21 s
+   * - scan, clock tree
+     - 54 s, 4 min 56 s
+   * - global route
+     - 9 min 33 s
+   * - first route, extraction
+     - 27 min 46 s, 1 min 13 s
+   * - ECO and second route, extraction
+     - 2 h 13 min 47 s, 1 min 9 s
+   * - swap, shift (with its checks), finish and GDS
+     - 3 min 48 s, 1 min 3 s, 5 min 22 s
+   * - views
+     - 6 min 45 s
+   * - ``signoff run``
+     - 31 min 32 s
+   * - IR maps and our own checks
+     - 15 min 1 s
+
+The second route's markers went 32,576, 5,466, 4,434, 234, 17, 5, 5 and 0,
+as in both earlier runs, with the router at 35.2 GB at its peak. Its
+detailed route took 2 h 7 min against about 1 h 30 min before, and the
+cause was not looked into. The databases of the earlier runs were no longer
+on the machine, so they were not compared. The LEF, the three Liberty views,
+``runs/signoff.csv``, both IR maps and the routed picture came out byte for
+byte as committed. Sign-off::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The figures are those of the earlier runs: setup +3.3 ps at SS, hold +2.9 ps
+at FF in the functional and MBIST modes and +2.8 ps in shift, power 35.8 mW,
+IR drop 1.09% and 1.24%, coverage 100% of lines and 99.47% of branches,
+mutants 28 of 30 and 18 of 20, and gate simulation 24 of 24 runs with the new
+kernels on both netlists. Our own checks pass, and each fails on its
+spoiled input, with the same figures.
+
 What is open
 ------------
 

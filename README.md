@@ -33,7 +33,10 @@ checks passed, then the IR maps and our own checks. The same command in a
 fresh clone of 01fe65f with an empty build folder then built the same
 databases byte for byte from the global route on, the same views, IR maps,
 picture and `runs/signoff.csv`, and again gave SIGNOFF PASS at level `mdu`
-with 28 checks passed.
+with 28 checks passed. Commit 5f8737f adds kernels to the bench's disjoint
+run, and the same command in a fresh clone of it with an empty build folder
+gave SIGNOFF PASS at level `mdu` with 28 checks passed, the same figures,
+views, IR maps, picture and `runs/signoff.csv`.
 Timing is on parasitics extracted from the routed layout, with setup at the
 slow corner (SS, 0.63 V, 100 C) and hold at the fast one, 5% OCV, a 10%
 derate on the macro and 40 ps of setup uncertainty. The
@@ -74,8 +77,10 @@ Release 1.2 is built and checked by `make signoff` with one sign-off
 configuration, `signoff/mdu.toml`. From an empty build folder at commit
 01fe65f it ran in 3 h 2 min on 12 threads: the flow to the views in 2 h
 33 min, of which the ECO and second route took 1 h 35 min, the whole
-`signoff run` in 20 minutes, and the IR maps and our own checks in 9 minutes
-(stage times in `runs/release_1_2.rst`). The first attempt (commit 8d0d538)
+`signoff run` in 20 minutes, and the IR maps and our own checks in 9 minutes.
+At commit 5f8737f, beside CI for its first 17 minutes, it ran in 4 h 17 min,
+of which the ECO and second route took 2 h 14 min (stage times in
+`runs/release_1_2.rst`). The first attempt (commit 8d0d538)
 sized the core from the new netlist at 54% and grew the die, so the
 floorplan stage now keeps the core that RTL freeze fixed (commit effd454).
 
@@ -134,8 +139,8 @@ Closed:
   (2,546 ports within 1.0 ps at each corner), the LEF pin check (2,550 pins,
   66 of 66 supply sources) and the bump currents (51.13 mA on each rail
   against 51.14 mA).
-- CI (`.ci/run`) passed on a clean clone of commit 70380aa with an empty
-  HOME in 13 min 27 s, beside a flow run. The commits after it change
+- CI (`.ci/run`) passed on a clean clone of commit 5f8737f with an empty
+  HOME in 16 min 58 s, beside a flow run. The commits after it change
   documents only.
 
 Open:
